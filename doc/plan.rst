@@ -1,0 +1,380 @@
+Sculpin-MCE design plan
+=======================
+
+Sculpin-MCE is the egress mirror copy engine of one egress pipe of a 9.6 Tb/s
+switch. Each cycle it takes up to four dequeued cells from the traffic
+manager, decides on each packet's first cell whether a mirror copy is made,
+keeps a 4-bit reference count for each of the 32,768 buffer cells, returns
+freed pointers, and fills idle buffer read slots with copy reads. It is built
+in ASAP7 at 900 MHz (1111 ps) as one top level, ``sculpin_mce``, over four
+copies of one hardened partition, ``mce_bank`` (``u_bank0`` to ``u_bank3``).
+What is seen at the ports and registers is specified in :doc:`interface`.
+
+Rates
+-----
+
+One pipe carries six 400GbE ports. At 64-byte packets that is 3.57 G cells/s,
+or 3.97 cells per cycle at 900 MHz, so four lanes a cycle carry the worst
+case. The buffer reads one cell per bank per cycle, so the four lane cells of
+one cycle are in four different banks, and each bank can serve one more read
+(a copy) in every cycle in which it has no lane cell.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``reg_clk``
+     - ``tck``
+     - case analysis
+   * - func
+     - 1111 ps
+     - 4 ns
+     - 20 ns
+     - scan_en 0, test_mode 0
+   * - shift
+     - 10 ns
+     - 10 ns, same tester clock as ``clk``
+     - 20 ns
+     - scan_en 1, test_mode 1
+   * - capture
+     - 1111 ps
+     - 4 ns
+     - 20 ns
+     - scan_en 0, test_mode 1
+   * - mbist
+     - 1111 ps
+     - 4 ns
+     - 20 ns
+     - scan_en 0, test_mode 0
+
+The three clocks are asynchronous in func, capture and mbist. Every crossing
+goes through ``mce_sync`` (two flops) and is bounded by ``set_max_delay
+-datapath_only``. In shift, ``clk`` and ``reg_clk`` are one tester clock and
+are timed as synchronous, so the lockup latch between their chain segments is
+checked for setup and for hold at FF. The partition has ``clk`` only.
+
+Every flip-flop has a synchronous reset from an ``mce_reset_sync`` of its own
+domain, except the TAP controller, its instruction register and its MBIST
+request flop, which IEEE 1149.1 requires to reset asynchronously from
+``trst_n`` (TCK may be stopped while ``trst_n`` is low). These are not in the
+scan chains. In test mode the reset synchronizers pass the pin through, so
+the tester controls reset.
+
+The partitions take their reset from the top: the top's synchronized core
+reset is registered at the top and again at the partition input. The top
+waits for every partition's ``ready`` before lowering the holds.
+
+Top level
+---------
+
+In pipeline order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - function
+   * - ``mce_lane_in`` (x4)
+     - pin registers of one lane, first-cell decode, bank decode
+   * - ``mce_session`` (x4)
+     - one 64x28 session table copy; lookup on a first cell; register access
+   * - ``mce_buckets``
+     - 64 token buckets in flops, with level flags for 1 to 4 tokens, four
+       debit ports and refill; one-cycle update loop
+   * - ``mce_admit``
+     - per-port packet context for 6 ports, copy decision, copy numbers,
+       truncation, per-bank copy credit, descriptor room, lane-to-bank
+       crossbar select
+   * - ``mce_xbar``
+     - the registered per-bank requests to the partitions, the per-bank
+       enqueue and slot registers, and the copy and return pin registers
+   * - ``mce_desc``
+     - staging queue, descriptor store on two 256x64 macros, prefetch and the
+       descriptor output register
+   * - ``mce_regs``
+     - register port in ``reg_clk``, four-phase handshake into ``clk``, the
+       core registers and the partitions' configuration bus
+   * - ``mce_tap``
+     - IEEE 1149.1 TAP and its MBIST request and status
+   * - ``mce_mbist``
+     - quiet-core entry, March C- on the six top macros, start and result of
+       the partitions' engines
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - function
+   * - ``bank_req_in``
+     - request, enqueue and slot registers; the request skid queue; the slot
+       decrement alignment
+   * - ``bank_subbank`` (x4)
+     - conflict queue of ``CONFLICT_DEPTH``, enqueue queue, read-modify-write
+       through one 128x64 register file, forwarding
+   * - ``bank_copyq``
+     - copy queue on one 128x64 register file, head prefetched in flops
+   * - ``bank_release``
+     - return queue and the release register at the partition pin
+   * - ``bank_regs``
+     - the bank's counters on the configuration bus
+   * - ``bank_mbist``
+     - March C- on the five register files
+
+Shared: ``mce_sram_regfile``, ``mce_sram_session`` and ``mce_sram_desc``
+(one wrapper per macro type, with the MBIST port mux), ``mce_march`` (one
+March C- engine), ``mce_clock_gate`` (ICG with test enable), ``mce_sync``
+and ``mce_reset_sync``.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every signal between partition and top is registered on both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - port
+     - dir
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - clock; synchronous reset from the top, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - test controls
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - eight chain segments
+   * - ``req_valid``, ``req_ptr[12:0]``, ``req_copy``, ``req_num[11:0]``, ``req_cell[7:0]``
+     - in
+     - one dequeued cell of this bank; ``req_copy`` marks a copied cell,
+       which is queued for a copy read with its copy number and index
+   * - ``enq_valid``, ``enq_ptr[12:0]``, ``enq_refs[3:0]``
+     - in
+     - enqueue update
+   * - ``slot_valid``
+     - in
+     - slot offer (already declined by the top where a lane cell meets it)
+   * - ``copy_valid``, ``copy_ptr[12:0]``, ``copy_num[11:0]``, ``copy_cell[7:0]``
+     - out
+     - copy read
+   * - ``ret_valid``, ``ret_ptr[12:0]``
+     - out
+     - pointer return
+   * - ``lane_hold``, ``enq_hold``
+     - out
+     - the bank's share of the holds
+   * - ``ready``
+     - out
+     - out of reset and cleared
+   * - ``idle``
+     - out
+     - no request, enqueue, copy cell or return pending
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[2:0]``, ``cfg_wdata[31:0]``
+     - in
+     - one-cycle configuration access
+   * - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - out
+     - answer, two cycles after ``cfg_valid``
+   * - ``mbist_start``
+     - in
+     - level; starts March C- on the five register files
+   * - ``mbist_done``, ``mbist_fail[4:0]``
+     - out
+     - result, sub-banks 0 to 3 then the copy queue
+
+Release path
+------------
+
+Cycle 0 is the cycle in which a lane presents the cell at the pins. A
+register "in cycle k" is loaded by the edge that starts cycle k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register or macro access
+     - place
+   * - 1
+     - lane pin register
+     - top, north edge
+   * - 2
+     - session table read (address from the pin register)
+     - top, band
+   * - 3
+     - copy decision, port context, bucket update, per-bank request register
+     - top, band centre
+   * - 4
+     - partition request register
+     - partition, north edge
+   * - 5
+     - counter read
+     - partition
+   * - 6
+     - write-back; release register at the partition pin
+     - partition
+   * - 7
+     - ``ret_*`` pin register
+     - top, north edge
+
+The return is at the pins in cycle 7, against the required 8. The counter
+read-modify-write has the register file's 227 ps read time (typical view), a
+16-to-1 counter select, forwarding, the decrement and zero test, and the
+write setup in cycle 5. The slot path is slot pin register (1), partition
+slot register (2), copy read register at the partition pin (3) and
+``copy_*`` pin register (4): a copy read answers its offer four cycles
+later, against the required 5.
+
+The copy read's decrement is delayed two cycles inside the partition, so
+that it enters the request queue at the stage at which a lane cell of the
+same pin cycle would. Since a bank with a lane cell offers no slot, the
+request queue takes at most one entry a cycle.
+
+Sub-bank
+--------
+
+A request goes from the skid queue into the conflict queue of its sub-bank.
+Each sub-bank reads at most one counter a cycle, and writes its result back
+in the next cycle, always: a write-back never waits. Empty queues are passed
+through in the same cycle. Forwarding covers a read that meets the write to
+the same counter in the same cycle (the register file then returns the old
+word).
+
+Enqueue updates do not read. They wait in the sub-bank's enqueue queue (8
+entries) and are written in cycles without a write-back. A request whose
+counter matches a waiting enqueue is not read until that enqueue is written.
+While the enqueue queue holds two or more updates, the sub-bank reads
+nothing, so the queue drains one a cycle, and the bank raises ``enq_hold``.
+An enqueue arrives at most once a cycle per bank, so the queue never holds
+more than four; eight leaves room for every update still in flight when the
+hold rises (six).
+
+No write-back waits, so a zero written for a freed pointer is in the array
+before the pointer leaves the partition, and a later enqueue of the same
+pointer always comes after it.
+
+Hold loop and skid depth
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank's skid queue raises the bank's ``lane_hold`` when it holds
+``SKID_MARK`` or more requests. From the cycle in which the occupancy is seen
+(t), the hold register at the partition pin is loaded in t+1 and the top's
+pin register in t+2. The traffic manager may still send lanes in cycles t+2
+and t+3, which reach the partition request register in t+7 at the latest.
+Requests then keep arriving for cycles t+1 to t+7, and slot decrements stop
+one cycle after the hold (declined offers make none). At most 8 requests can
+enter after the mark is seen, with nothing draining, so the skid has
+``SKID_MARK`` + 8 entries: 12 with a mark of 4.
+
+Return queue
+~~~~~~~~~~~~
+
+Up to four sub-banks can free a pointer in one cycle, and ``ret_*`` takes
+one a cycle. The return queue has 8 entries. A read issued in cycle k can
+push a pointer at the end of cycle k, so the decision for cycle k sees the
+occupancy of cycle k-1 and must leave room for the reads of cycles k-1 and k
+(four each) less two pops. Sub-banks therefore stop reading while the queue
+holds more than two entries. Without contention the freed pointer goes
+straight into the release register.
+
+Copy queue
+~~~~~~~~~~
+
+The copy queue keeps copy cells in a 128x64 register file, one a word
+(pointer, copy number, index). The top grants 128 credits a bank, so it
+never overflows. Its head is prefetched into two flop entries so that a slot
+can be filled every cycle.
+
+Descriptor store
+----------------
+
+Up to four copies can end in one cycle. With single-cell packets, two lane
+cells and two idle slots a cycle, two copies a cycle are made, so the store
+must take and give two descriptors a cycle. Ending descriptors go into a
+staging queue of 8 flop entries that takes four a cycle. Each admitted copy
+reserves a staging entry from admission until its descriptor is written to a
+macro, so the staging queue cannot overflow and at most 8 copies are open or
+waiting. Each store word holds two descriptors (a second half with zero cells
+copied is empty). Words alternate between the two 256x64 macros, so one
+macro can be written while the other is read. A two-word prefetch feeds the
+output register. The store holds 512 words, 512 to 1,024 descriptors.
+
+Buckets
+-------
+
+Each bucket keeps an 8-bit level, an 8-bit burst, a 4-bit rate and
+registered flags for a level of at least 1, 2, 3 and 4. Lane i's grant is
+the flag of its bucket for (number of earlier lanes of the cycle admitted
+from the same bucket) + 1, a 64-to-1 select. Each bucket's next level
+depends only on its own grants and refill, so the update loop closes in one
+cycle.
+
+Size
+----
+
+The first synthesis sets the cell counts and outlines. The estimates are
+22,000 cells per partition and 16,000 at the top. ``CONFLICT_DEPTH`` (4 to
+16, 8 planned) moves the partition size most.
+
+Floorplan
+---------
+
+The partition outline follows from its synthesized cell area and macro area
+at 54% utilization. In the partition the four sub-bank register files form
+two facing pairs in the south half, pins facing the logic between them; the
+copy queue register file is in the north-east corner. Request, enqueue, slot,
+copy and return pins are on the north edge.
+
+The top's width is set by the partition row: four partitions and five plain
+channels of 12 um (west edge, three between banks, east edge). Its height is
+the width divided by 2.5. A band along the north edge holds the pin
+registers, lanes, session tables, buckets, admission, crossbar and the
+descriptor store; the partitions sit in a row below it, bank 0 at the west.
+The lane pins, interleaved bit by bit in the traffic manager's order, take
+the middle of the north edge; each bank's enqueue, slot, copy and return pins
+lie above its partition, and the descriptor pins at the east end. Register
+port, TAP and resets are on the west edge, scan and test pins on the east
+edge, and ``clk`` enters at the middle of the south edge.
+
+Frozen north-edge pin order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane pins run west to east bit by bit, with the four lanes interleaved:
+for each field in the order valid, ptr, port, cell, last, mirror, session,
+and each bit b from 0 upwards, lanes 0, 1, 2, 3 (``lane_valid[0]``,
+``lane_valid[1]``, ``lane_valid[2]``, ``lane_valid[3]``, ``lane_ptr[0]``,
+``lane_ptr[15]``, ``lane_ptr[30]``, ``lane_ptr[45]``, ``lane_ptr[1]``, ...),
+then ``lane_hold``.
+
+Power grid and IR drop
+----------------------
+
+The partition uses M1 and M2 rails, M5 straps (which also cross the register
+files' M4 stripes) and M6 straps that are its supply pins. The top adds M7
+straps, landing on the partitions' M6 pins, and an M8 and M9 mesh under a
+bump array at 50 um pitch, VDD and VSS in a checkerboard. Each bump is fed
+as several points on the M9 straps under its pad.
+
+The requirement is 3% static drop per rail at 1.25 times full-rate mirroring
+power. Drop scales with current, so at the workload's own power the limit is
+3% / 1.25 = 2.4%. The two levels' drops add; the partition is fed over M6
+pins across its whole area, so it gets 0.4% and the top 2.0%.
+
+Test
+----
+
+Full scan with 32 chains. Each partition holds 8 segments of equal length,
+and the top 32. Chain n runs ``scan_in[n]``, top segment n, partition n/8
+segment n mod 8, then ``scan_out[n]``. A lockup latch (DLLx1) is placed at
+every partition entry and exit and at every clock-domain change in a chain.
+Scan flops are swapped after the floorplan and stitched by placement.
