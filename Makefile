@@ -1,0 +1,64 @@
+# Sculpin-MCE build
+
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Sources, as the design files list them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+ALL_RTL := $(call design_files,design.json)
+BANK_RTL := $(call design_files,designs/mce_bank.json)
+TOP_RTL := $(filter-out $(BANK_RTL),$(ALL_RTL))
+
+LEVELS = mce_bank sculpin_mce
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# Inputs of the early sign-off run: a placed layout where the flow gives one
+EARLY_INPUT_mce_bank ?= build/synth/mce_bank/netlist.v
+EARLY_INPUT_sculpin_mce ?= build/synth/sculpin_mce/netlist.v
+
+.PHONY: all synth equiv early signoff ci clean
+
+all: synth equiv $(LAYOUT_ALL)
+
+synth: $(foreach level,$(LEVELS),build/synth/$(level)/netlist.v)
+
+equiv: build/equiv/mce_bank/passed
+
+# Early sign-off on each level
+early: $(foreach level,$(LEVELS),build/signoff-$(level).early.log)
+
+build/signoff-%.early.log: $$(EARLY_INPUT_$$*) signoff/%.toml $$(wildcard constraints/$$*_*.sdc)
+	@echo "early sign-off: $* on $(EARLY_INPUT_$*)"
+	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff-$*.early 2>&1 | tee $@.part
+	@mv $@.part $@
+
+# Full sign-off, partition first
+signoff: $(LAYOUT_SIGNOFF)
+	signoff run signoff/mce_bank.toml 2>&1 | tee build/signoff-mce_bank.log
+	signoff run signoff/sculpin_mce.toml 2>&1 | tee build/signoff-sculpin_mce.log
+
+# Checks of every landing
+ci: tools-present
+	@echo "ci: design and bench"
+	signoff run signoff/sculpin_mce.toml --only lock,design,bench --out build/signoff-sculpin_mce.ci
+	@echo "ci: synthesis"
+	$(MAKE) synth
+	@echo "ci: partition through global placement"
+	@test -n "$(CI_LAYOUT)" || { echo "ci: flow/layout.mk names no placement target (CI_LAYOUT)"; exit 1; }
+	$(MAKE) $(CI_LAYOUT)
+	@echo "ci: equivalence of the placed partition"
+	$(MAKE) equiv
+	@echo "ci: early sign-off"
+	$(MAKE) early
+	@echo "ci: floorplan and scan targets"
+	@test -n "$(CI_CHECKS)" || { echo "ci: flow/layout.mk names no floorplan check (CI_CHECKS)"; exit 1; }
+	$(MAKE) $(CI_CHECKS)
+
+clean:
+	rm -rf build/synth build/equiv build/signoff-*

@@ -1,0 +1,106 @@
+{
+  "top": "sculpin_mce",
+  "files": [
+    "rtl/common/mce_sync.v",
+    "rtl/common/mce_reset_sync.v",
+    "rtl/common/mce_clock_gate.v",
+    "rtl/common/mce_march.v",
+    "rtl/common/mce_sram_regfile.v",
+    "rtl/common/mce_sram_session.v",
+    "rtl/common/mce_sram_desc.v",
+    "rtl/bank/bank_req_in.v",
+    "rtl/bank/bank_subbank.v",
+    "rtl/bank/bank_copyq.v",
+    "rtl/bank/bank_release.v",
+    "rtl/bank/bank_regs.v",
+    "rtl/bank/bank_mbist.v",
+    "rtl/bank/mce_bank.v",
+    "rtl/top/mce_lane_in.v",
+    "rtl/top/mce_session.v",
+    "rtl/top/mce_buckets.v",
+    "rtl/top/mce_admit.v",
+    "rtl/top/mce_xbar.v",
+    "rtl/top/mce_desc.v",
+    "rtl/top/mce_regs.v",
+    "rtl/top/mce_tap.v",
+    "rtl/top/mce_mbist.v",
+    "rtl/top/sculpin_mce.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sculpin_mce_tb",
+    "files": [
+      "tb/mce_ref_model.sv",
+      "tb/sculpin_mce_tb.sv"
+    ],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/mce_ref_model.sv",
+  "macros": [
+    {
+      "name": "fakeram7_64x28",
+      "model": "rtl/models/fakeram7_64x28.v"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "rtl/models/fakeram_256x64.v"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "rtl/models/fakeregfile_128x64.v"
+    },
+    {
+      "name": "mce_bank",
+      "design": "designs/mce_bank.json"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/sculpin_mce_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,39 @@
+# Top power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5 and M6 straps in the band, as in the partition
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps over everything, the partitions included
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+
+# M8 and M9 mesh under the bumps, with M9 as the supply pins. These two
+# layers carry no signal, so the straps are wide and dense, and every 16 um
+# pad covers two straps of each supply.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+
+# V6 and V8 arrays at the stock cut pitch break the deck's spacing rules
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Land the M7 straps on each partition's M6 supply pins
+define_pdn_grid -name partitions -macro -cells mce_bank -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Drop the M5 straps onto the memories' M4 stripes
+define_pdn_grid -name memories -macro -cells {fakeram7_64x28 fakeram_256x64} \
+  -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_connect -grid memories -layers {M4 M5}

@@ -1,0 +1,75 @@
+# Top partitions and memories
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+proc instances_of {cell} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $cell} {
+      lappend names [$inst getName]
+    }
+  }
+  lsort -dictionary $names
+}
+
+proc size_of {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Put the partitions in a row along the south edge, bank 0 at the west,
+# pins north against the band
+set banks [instances_of mce_bank]
+if {[llength $banks] != 4} {
+  error "expected four partitions, found [llength $banks]"
+}
+lassign [size_of [lindex $banks 0]] bank_width bank_height
+set channel [expr {([[$block getDieArea] xMax] / double($dbu) - 4 * $bank_width) / 5}]
+set x $channel
+foreach name $banks {
+  place_macro -macro_name $name -location [list $x $core_bottom] -orientation R0 -exact
+  set x [expr {$x + $bank_width + $channel}]
+}
+set band_bottom [expr {$core_bottom + $bank_height}]
+set band_middle [expr {($band_bottom + $core_top) / 2}]
+
+# Stand the descriptor macros at the east end as a facing pair, with the
+# staging and prefetch between and above them. They sit 8 um above the
+# partition row to leave room for the wires into the last partition.
+set descriptors [instances_of fakeram_256x64]
+if {[llength $descriptors] != 2} {
+  error "expected two descriptor macros, found [llength $descriptors]"
+}
+lassign [size_of [lindex $descriptors 0]] desc_width desc_height
+set desc_gap 20.0
+set desc_bottom [expr {round(($band_bottom + 8.0) / 0.27) * 0.27}]
+set desc_west [expr {$core_right - 2 * $desc_width - $desc_gap}]
+place_macro -macro_name [lindex $descriptors 0] -location [list $desc_west $desc_bottom] -orientation MY -exact
+place_macro -macro_name [lindex $descriptors 1] \
+  -location [list [expr {$core_right - $desc_width}] $desc_bottom] -orientation R0 -exact
+
+# Stack the four session tables in one column at the middle of the band,
+# just west of the lane pins' midpoint, with pins east toward admission
+set sessions [instances_of fakeram7_64x28]
+if {[llength $sessions] != 4} {
+  error "expected four session tables, found [llength $sessions]"
+}
+lassign [size_of [lindex $sessions 0]] session_width session_height
+set middle [expr {round([[$block getDieArea] xMax] / 2.0 / $dbu / 0.054) * 0.054}]
+set x [expr {$middle - $session_width}]
+set pitch [expr {$session_height + 5.4}]
+set y [expr {round(($band_middle + 1.5 * $pitch - $session_height / 2) / 0.27) * 0.27}]
+foreach name $sessions {
+  place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
+  set y [expr {$y - $pitch}]
+}
+
+foreach name [concat $banks $descriptors $sessions] {
+  [$block findInst $name] setPlacementStatus FIRM
+}

@@ -1,0 +1,61 @@
+include = "signoff/mce_bank.limits.toml"
+design = "designs/mce_bank.json"
+
+# Layout results, moved with -D layout=FOLDER for a trial
+[vars]
+layout = "build/layout/mce_bank"
+
+[files]
+synth = "build/synth/mce_bank/netlist.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mce_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mce_bank_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mce_bank_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mce_bank_mbist.sdc"]
+
+# Boundary budgets
+# Every port is registered on both sides. The top's flop and the wire across the band take
+# 800 ps of the cycle, which leaves the partition 276 ps after uncertainty for a buffer and
+# setup, or clock-to-output and a buffer. Shift takes the 4 ns of the top's pins.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Memories
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by placement; the RTL ties scan_out low"
