@@ -1,0 +1,169 @@
+Sculpin-MCE design review
+=========================
+
+The plan of Sculpin-MCE was reviewed before design work by reviewers who had
+no part in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults that they could show with
+a failing case. Faults R1 to R9 come from that review. R10 to R13 held against
+the plan as first written. The specification in :doc:`plan` and
+:doc:`interface` carries every fix below, and you will find the test or run
+that covers each fault in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - high
+     - The packet context was kept per lane and read a cycle before the
+       previous cell's decision. When port 2 sends cells 0, 1 and 2 on lanes
+       0, 1 and 0, cell 1 is decided from a stale context and misses its copy
+       or joins an older one. A copy whose last cell arrives on another lane
+       never ends, and its descriptor room leaks.
+     - The context of each of the six ports is held in flops in
+       ``mce_admit`` and is read and written in the decision cycle.
+     - Bench run review, with one port's packets spread over all four lanes
+       and every copy compared cell by cell with the reference model.
+   * - R2
+     - high
+     - Four single-cell mirrored packets in one cycle end four copies, but
+       two single-port descriptor macros take at most two writes. Choosing
+       the macro by slot parity fails whenever a read and a write fall on the
+       same macro. Two lane cells and two idle slots a cycle need two
+       descriptors a cycle in and out.
+     - An 8-entry staging queue takes four descriptors a cycle and is counted
+       at admission. Each word holds two descriptors, words alternate between
+       the macros, and a two-word prefetch lets one macro be written while the
+       other is read.
+     - Bench run workload, in its phase of two single-cell lane packets and
+       two slots a cycle. Bench run limits, with four single-cell mirrored
+       packets in one cycle.
+   * - R3
+     - high
+     - About nine requests can still reach a sub-bank after its mark is
+       passed. With every lane cell of bank 2 in sub-bank 0 and an enqueue to
+       that sub-bank in every cycle, nothing drains, so an 8-entry conflict
+       queue overflows for any mark and a release is lost.
+     - A skid queue of ``SKID_MARK`` + 8 entries in each partition absorbs the
+       whole hold loop and raises ``lane_hold``. A full conflict queue stops
+       the skid, so ``CONFLICT_DEPTH`` sets only the throughput.
+     - Bench run limits, with same-sub-bank lanes and enqueues at full rate,
+       assertions on queue occupancy and every pointer returned at the end.
+   * - R4
+     - medium
+     - Up to four sub-banks of one bank can free a pointer in the same cycle,
+       for example when they drain together after a hold, but ``ret_*``
+       carries one pointer a bank a cycle.
+     - Each bank has an 8-entry return queue, and its sub-banks stop reading
+       while it holds more than two entries. Only the contention-free return
+       is bound to 8 cycles.
+     - Bench run review, with slot offers and lane releases freeing pointers
+       of one bank in the same cycle. Sub-bank model in ``make model``.
+   * - R5
+     - high
+     - Enqueue updates could not be refused. An update sent in the first
+       cycle after ``rst_n`` rose met a pin register still in reset and was
+       dropped, and the stale count later leaked the pointer or freed it
+       twice.
+       A core reset in mid-traffic lost the releases held in the queues.
+     - Both holds rise within two cycles of ``rst_n`` falling and stay high
+       through the reset and the 128-cycle counter clear. A core reset
+       discards all traffic state, and the buffer manager rebuilds its free
+       list.
+     - Bench run resets, with each reset alone in mid-traffic and a lane
+       cell, an enqueue and a register access in the first cycle after each
+       reset ends.
+   * - R6
+     - medium
+     - An MBIST run started through the TAP during traffic handed the macros
+       to March C- while counts and queues were live, so releases read test
+       data and pointers leaked.
+     - MBIST starts only on a quiet core, with both holds high, slots
+       declined and every queue empty. The holds stay high until the next
+       core reset, and session accesses during MBIST end with ``reg_err``.
+     - Bench run mbist, started during traffic, checking the holds and the
+       pass result. MBIST simulation through the TAP on the final netlist.
+   * - R7
+     - medium
+     - In shift, ``clk`` and ``reg_clk`` were asynchronous, so the lockup
+       latch between their chain segments was untimed. A tester offset
+       between the two clocks made every chain one bit short.
+     - In shift both clocks come from one tester clock with aligned edges
+       and are timed as synchronous, so the hop is checked for setup and for
+       hold at FF.
+     - Shift-mode timing at FF with the lockup hops reported. Scan shift
+       simulation through every chain on the final netlist.
+   * - R8
+     - medium
+     - Macro power alone is about 0.7 W/mm2 over the top. With one source
+       point a bump and VDD and VSS bumps in a 50 um checkerboard, the kit's
+       own figures scale to more than 2% drop before any cell power is added.
+     - Each bump feeds several points on the M9 straps under its pad, the M8
+       and M9 straps are widened there, and the drop at workload power is
+       split as 2.0% at the top and 0.4% in the partition.
+     - Grid-only IR run with the macro estimates at the first floorplan, then
+       the sign-off IR check at both levels.
+   * - R9
+     - medium
+     - The first outline of 365 x 146 um could not hold four 80 um
+       partitions, the descriptor macros, the west logic and 12 um channels,
+       which need a row of at least 397 um.
+     - The partition row sets the width and the 2.5:1 ratio sets the height,
+       about 388 x 155 um, and the descriptor macros move into a 45 um band
+       along the north edge.
+     - Floorplan check script in CI (outline ratio, channels, utilization,
+       keep-outs, pin sides).
+   * - R10
+     - high
+     - ``trst_n`` could not reset the TAP while TCK was stopped. A random
+       MBIST request at power-up then raised both holds and kept the lanes
+       held for good.
+     - The TAP state, the instruction register and the MBIST request flop
+       are reset asynchronously from ``trst_n``, as IEEE 1149.1 requires, and
+       are left out of the scan chains.
+     - Bench run resets, with ``trst_n`` pulsed while TCK is stopped.
+   * - R11
+     - high
+     - When enqueue writes had priority on the write port, the write-back of
+       a count that had reached zero could wait while its pointer was already
+       returned. The pointer's new enqueue update was written first, and the
+       delayed zero then overwrote the new count.
+     - A write-back is made in the cycle after its read and never waits
+       (:doc:`plan`, section Sub-bank). Enqueue updates wait for a cycle
+       without a write-back instead.
+     - Bench run review, reusing a pointer while its sub-bank is busy.
+       Sub-bank model in ``make model``.
+   * - R12
+     - high
+     - When a write-back took the write port, the enqueue update of that
+       cycle had nowhere to wait and was lost, so its pointer kept a stale
+       count.
+     - Each sub-bank has an 8-entry enqueue queue. A request whose counter
+       matches a waiting update is not read until the update is written, and
+       two or more waiting updates stop reads and raise ``enq_hold``.
+     - Bench run limits, with enqueues and releases sustained on one
+       sub-bank. Sub-bank model in ``make model``.
+   * - R13
+     - high
+     - With ``desc_ready`` registered at the pin, the output register saw a
+       take one cycle late, so a beat was either presented twice or replaced
+       before it was taken.
+     - ``desc_ready`` is not registered and loads the descriptor output
+       register directly, so the next beat is at the pins in the following
+       cycle.
+     - Bench run review, with ``desc_ready`` toggled every cycle and at
+       random.
+
+A bench run is one named run of the top-level testbench
+``tb/sculpin_mce_tb.sv``. R7 to R9 are covered by timing, power grid and
+floorplan checks instead, since the testbench cannot see them. The reference
+count ordering behind R4, R11 and R12 is also model-checked, and you can rerun
+the models with ``make model``. The same command checks variants of the
+sub-bank model without forwarding, match blocking, the masked write-back or
+the write-back's priority, and each of them must fail. Their failing
+sequences are written out in ``model/cases`` as test cases for the bench.
