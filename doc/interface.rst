@@ -245,7 +245,9 @@ A copy ends at the first of these:
      - 1
 
 A first cell with ``lane_last`` and limit 1 or more gives a one-cell copy at
-once. A limit of 0 never admits a copy.
+once. A limit of 0 never admits a copy, and neither does a port number of 6
+or 7. A copy dropped for want of a token counts as a token drop even when
+room or credit was missing too.
 
 Copy credit. Each bank can hold 128 copy cells. A copied cell takes a credit
 of its bank when it is decided, and gives it back when its copy read leaves
@@ -421,14 +423,23 @@ A session write or read waits until no lane cell is in the pipeline
 read returns copy 0).
 
 Refill. Every ``REFILL_INTERVAL`` cycles each bucket gets its rate, up to its
-burst. A refill and up to four debits of one bucket in one cycle all apply:
-the new level is min(burst, level - debits + rate), where the debits were
-granted from the level before the tick.
+burst. The first tick comes ``REFILL_INTERVAL`` cycles after the register is
+written, and a write restarts the count. A refill and up to four debits of
+one bucket in one cycle all apply: the new level is min(burst, level -
+debits + rate), where the debits were granted from the level before the
+tick. A ``BUCKET`` write in the same cycle as grants from that bucket wins:
+the level becomes the new burst and the grants of that cycle are not
+debited.
+
+Writes to read-only registers (``ID``, ``STATUS``, ``LEVEL``) are ignored and
+end without an error. ``BANK[n]`` addresses with k of 6 or more are unmapped.
 
 Accesses and resets:
 
-* While the core is in reset or clearing, an access to a core register ends
-  with ``reg_err``.
+* ``ID`` and ``STATUS`` are answered in ``reg_clk`` and work at any time, so
+  you can poll ``STATUS`` for ready during a core reset.
+* While the core is in reset or clearing, an access to any other register
+  ends with ``reg_err``.
 * Once MBIST has been requested, an access to a ``SESSION`` entry ends with
   ``reg_err``; other registers work.
 * A reset of ``reg_rst_n`` alone ends any access in flight without
@@ -463,7 +474,8 @@ selects ``IDCODE``.
    * - 0b1000
      - ``MBIST_CTRL``
      - 1
-     - update with 1 requests MBIST; captures the request
+     - update with 1 requests MBIST, update with 0 withdraws the request;
+       captures the request
    * - 0b1001
      - ``MBIST_STATUS``
      - 28
@@ -481,9 +493,15 @@ Macro order in ``MBIST_STATUS`` (bit 2 upwards): session copies 0 to 3,
 descriptor macros 0 and 1, then bank 0 sub-banks 0 to 3 and its copy queue,
 bank 1 likewise, up to bank 3.
 
+The instruction register and the MBIST request are updated on the falling
+edge of TCK. TDO is driven low outside Shift-DR and Shift-IR, since the block
+has no output enable. The MBIST request is a level: if it is still set when
+the core leaves reset, MBIST starts again, so withdraw it or reset the TAP
+before you release the core reset.
+
 An MBIST request waits until the core is quiet: it raises both holds,
 declines every slot offer, and waits until every pipeline and queue is empty
-(pending descriptors are discarded). It then runs March C- on all 26 macros
+(pending descriptors and queued copy cells are discarded). It then runs March C- on all 26 macros
 at once: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0), with
 all-zero and all-one words. Done rises when every macro has finished; a fail
 bit is set by any miscompare in its macro. The holds stay high until the next

@@ -295,6 +295,115 @@ The copy queue keeps copy cells in a 128x64 register file, one a word
 never overflows. Its head is prefetched into two flop entries so that a slot
 can be filled every cycle.
 
+Reference count models
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ordering of the reference counts is model-checked in Murphi with rumur.
+You run both models, and the variants below, with ``make model``.
+
+The message model (``model/refcount_messages.m``) has one buffer manager and
+one bank with two pointers of one or two references each. The buffer manager
+enqueues a pointer, dequeues it with or without a copy, and enqueues it again
+once it has come back. The bank takes requests in pin order, queues copied
+cells for slots, applies decrements with match blocking and returns a
+pointer at zero. A message that its receiver's state does not expect is an
+error. The model checks that a pointer is returned exactly once and only at
+zero, that its count always equals the references still held, and that
+every pointer can always come back.
+
+The pipeline model (``model/subbank_pipeline.m``) runs one sub-bank cycle by
+cycle as this section states it. Its conflict and enqueue queues hold two
+entries, the enqueue mark is two, the write-back of cycle k+1 is forwarded
+to a read of the same counter in that cycle, and requests that match a
+waiting update are blocked. Freed pointers go into the bank's 8-entry return
+queue, into which three other sub-banks may each free one pointer a cycle.
+The two pointers are counters of one word, and either can be freed and
+enqueued again. A reference model checks the value of every read. A life tag
+on each request and write checks that no operation of an earlier life of a
+pointer changes its count, and two liveness properties check that the
+queues can always drain and every pointer can come back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - run time
+     - result
+   * - message
+     - 32,260
+     - 98,768
+     - 0.9 s
+     - no error
+   * - pipeline
+     - 5,432
+     - 31,852
+     - 0.5 s
+     - no error, return queue reaches 8 entries
+
+Both models pass. Each variant below turns one mechanism off and must fail,
+and its failing sequence is written out as a bench case in ``model/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - check that fails
+     - bench case
+   * - message model without match blocking
+     - decrement of a zero count
+     - ``dequeue_behind_waiting_enqueue.txt``
+   * - no forwarding
+     - counter read differs from the reference
+     - ``consecutive_decrements.txt``
+   * - no match blocking
+     - decrement read before its enqueue update was written
+     - ``dequeue_behind_waiting_enqueue.txt``
+   * - write-back of the whole word
+     - counters at rest equal the reference
+     - ``enqueue_beside_read.txt``
+   * - enqueue updates before write-backs
+     - enqueue update onto a counted pointer
+     - ``reuse_while_writeback_waits.txt``
+
+The models rest on these decisions, which the RTL keeps:
+
+* A write-back writes only its own counter, through the bit mask. Forwarding
+  is per counter, and a write-back of the whole word puts back the old value
+  of a neighbouring counter whose enqueue update was written in the cycle of
+  the read.
+* Match blocking compares counter bits [12:2] of the request with every
+  entry of the enqueue queue, including an update that arrives or is written
+  in the same cycle. A blocked request is read in the cycle after its update
+  is written, so only the write-back needs forwarding.
+* The mark is taken from the occupancy at the start of the cycle.
+* An enqueue update must reach the enqueue queue in an earlier cycle than the
+  first request of its life reaches the conflict queue. The interface
+  promises one cycle at the pins, so the enqueue path must not be longer
+  than the request path.
+* A freed pointer enters the return queue at the end of its read cycle. The
+  model hands it to the buffer manager one cycle later and lets its next
+  enqueue update arrive in the cycle after that, earlier than the pins allow.
+  The zero is written one cycle after the read, so it always lands before
+  the new count.
+* A copied cell's request does not touch its counter. Only the copy read's
+  decrement does, and it enters the request path behind the lane requests.
+* A single waiting enqueue update can wait for as long as the sub-bank reads
+  in every cycle. This does no harm, because a request for its pointer stops
+  the reads at the head of the conflict queue and frees the write port in
+  the next cycle.
+
+The models leave out core reset, the counter clear and MBIST, which discard
+or stop all traffic. They have no skid queue or hold loop: a request arrives
+only when its conflict queue has room and an update only when its enqueue
+queue has room, so the depths of 8 against the hold loop rest on the
+derivations above. Copy credit, descriptor room and the copy eligibility
+delay are also left out, and a queued copy may take any later slot. Counts
+stop at 2 and an enqueue count of 0 is not sent. Liveness is checked as
+reachability: from every state the queues can drain, which does not bound
+how long a request waits.
+
 Descriptor store
 ----------------
 
