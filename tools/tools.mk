@@ -11,6 +11,10 @@ PNR = $(LAYPNR)
 SIM = $(POPPY)
 EQUIV = $(EQCHECK)
 
+# Gate-level simulation of a netlist with the kit's cells, delays off
+SIM_GATE = $(POPPY) sim -nospecify
+SIM_TOP = --top
+
 SYNTH_THREADS = 4
 EQUIV_THREADS = 4
 EQUIV_WALL_S = 1800
