@@ -17,12 +17,13 @@ LEVELS = mce_bank sculpin_mce
 
 include tools/tools.mk
 -include flow/layout.mk
+include sim/sim.mk
 
 # Inputs of the early sign-off run: a placed layout where the flow gives one
 EARLY_INPUT_mce_bank ?= build/synth/mce_bank/netlist.v
 EARLY_INPUT_sculpin_mce ?= build/synth/sculpin_mce/netlist.v
 
-.PHONY: all synth equiv early signoff ci clean
+.PHONY: all synth equiv early signoff ci clean model
 
 all: synth equiv $(LAYOUT_ALL)
 
@@ -42,6 +43,10 @@ build/signoff-%.early.log: $$(EARLY_INPUT_$$*) signoff/%.toml $$(wildcard constr
 signoff: $(LAYOUT_SIGNOFF)
 	signoff run signoff/mce_bank.toml 2>&1 | tee build/signoff-mce_bank.log
 	signoff run signoff/sculpin_mce.toml 2>&1 | tee build/signoff-sculpin_mce.log
+
+# Reference-count models, outside CI
+model:
+	$(MAKE) -C model
 
 # Checks of every landing
 ci: tools-present

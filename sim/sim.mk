@@ -1,0 +1,117 @@
+# Netlist simulations and target checks
+
+SIM_BUILD = build/sim
+CHECK_BUILD = build/checks
+
+# Netlists, chain map and databases under test. Point these at the final
+# views once the layout writes them.
+SIM_NETLIST_sculpin_mce ?= build/layout/sculpin_mce/6_place.v
+SIM_NETLIST_mce_bank ?= build/layout/mce_bank/6_place.v
+SIM_CHAINS ?= build/layout/sculpin_mce/scan_chains.txt
+CHECK_DB_mce_bank ?= build/layout/mce_bank/6_place.odb
+CHECK_DB_sculpin_mce ?= build/layout/sculpin_mce/6_place.odb
+
+SIM_MODELS = rtl/models/fakeram7_64x28.v rtl/models/fakeram_256x64.v rtl/models/fakeregfile_128x64.v
+SIM_NETLISTS = $(SIM_NETLIST_mce_bank) $(SIM_NETLIST_sculpin_mce)
+SIM_CELLS = $(SIM_BUILD)/cells/asap7_cells.v
+
+# Cell models
+# The kit models the RVT cells only. LVT and SLVT cells have the same
+# functions, so renamed copies of the RVT models stand in for them. The
+# kit's dff.v is left out: it replaces the flops' tables for Verilator.
+SIM_CELL_SOURCES = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
+  SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,$(ASAP7)/verilog/stdcell/asap7sc7p5t_$(group).v)
+
+$(SIM_CELLS): $(SIM_CELL_SOURCES)
+	@echo "sim: cell models for RVT, LVT and SLVT"
+	@mkdir -p $(@D)
+	for flavour in R L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(SIM_CELL_SOURCES) $(ASAP7)/verilog/stdcell/empty.v; \
+	done > $@.part
+	@mv $@.part $@
+
+# Run one bench on the netlists: name, bench top, bench file, models, plusargs, pass line
+define sim_run
+$(SIM_BUILD)/$(1)/sim.log: sim/$(3) sim/tap_tasks.svh $(4) $(SIM_CELLS) $(SIM_NETLISTS)
+	@test -n "$$(SIM_GATE)" || { echo "sim: the tool layer sets no SIM_GATE"; exit 1; }
+	@echo "sim: $(1) on $(SIM_NETLIST_sculpin_mce) with $(SIM_NETLIST_mce_bank)"
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@printf '%s\n' $(SIM_CELLS) $(4) $(SIM_NETLISTS) sim/$(3) > $$(@D)/files.f
+	$$(SIM_GATE) -f $$(@D)/files.f +incdir+sim $$(SIM_TOP) $(2) $(5) 2>&1 | tee $$@.part
+	@grep -q '^$(6)' $$@.part || { echo "sim: $(1) ended without '$(6)'"; exit 1; }
+	@mv $$@.part $$@
+endef
+
+# A stuck bit in the register file of bank 2, sub-bank 1, which is bit 19
+# of MBIST_STATUS (2 + 6 top macros + 5 x bank 2 + sub-bank 1)
+STUCK_MACRO = u_bank2.g_sub[1].u_subbank.u_counters.u_macro
+STUCK_STATUS_BIT = 19
+STUCK_MODELS = $(filter-out rtl/models/fakeregfile_128x64.v,$(SIM_MODELS)) tests/cases/fakeregfile_128x64_stuck.v
+
+$(eval $(call sim_run,scan,scan_shift_tb,scan_shift_tb.sv,$(SIM_MODELS),+chains=$(SIM_CHAINS),scan: PASS))
+$(eval $(call sim_run,mbist,mbist_tb,mbist_tb.sv,$(SIM_MODELS),,mbist: PASS))
+$(eval $(call sim_run,mbist_stuck,mbist_tb,mbist_tb.sv,$(STUCK_MODELS),+stuck_macro=$(STUCK_MACRO) +expect_fail=$(STUCK_STATUS_BIT),mbist: PASS))
+$(eval $(call sim_run,reset,reset_tb,reset_tb.sv,$(SIM_MODELS),,reset: PASS))
+$(SIM_BUILD)/scan/sim.log: $(SIM_CHAINS)
+
+.PHONY: sim-scan sim-mbist sim-reset sim-netlist checks checks-cases
+
+sim-scan: $(SIM_BUILD)/scan/sim.log
+sim-mbist: $(SIM_BUILD)/mbist/sim.log $(SIM_BUILD)/mbist_stuck/sim.log
+sim-reset: $(SIM_BUILD)/reset/sim.log
+sim-netlist: sim-scan sim-mbist sim-reset
+
+# Target checks, partition first, since the top adds its figures once for
+# each placed copy
+CHECKS = chain_lengths vt_share hold_buffers
+
+define check_run
+$(CHECK_BUILD)/mce_bank/$(1).txt: scripts/$(1).tcl scripts/check_common.tcl $(CHECK_DB_mce_bank)
+	@echo "check: $(1) on $(CHECK_DB_mce_bank)"
+	@mkdir -p $$(@D)
+	LEVEL=mce_bank CHECK_DB=$(CHECK_DB_mce_bank) SUMMARY=$$@.part \
+	  $$(PNR) -exit scripts/$(1).tcl 2>&1 | tee $(CHECK_BUILD)/mce_bank/$(1).log
+	@mv $$@.part $$@
+
+$(CHECK_BUILD)/$(1).log: $(CHECK_BUILD)/mce_bank/$(1).txt scripts/$(1).tcl scripts/check_common.tcl $(CHECK_DB_sculpin_mce)
+	@echo "check: $(1) on $(CHECK_DB_sculpin_mce)"
+	LEVEL=sculpin_mce CHECK_DB=$(CHECK_DB_sculpin_mce) SUMMARY=$(CHECK_BUILD)/sculpin_mce/$(1).txt \
+	  PARTITION_SUMMARY=$$< $$(PNR) -exit scripts/$(1).tcl 2>&1 | tee $$@.part
+	@cat $(CHECK_BUILD)/mce_bank/$(1).log $$@.part | grep '^FIGURE' > $(CHECK_BUILD)/$(1).figures
+	@mv $$@.part $$@
+endef
+
+$(foreach check,$(CHECKS),$(eval $(call check_run,$(check))))
+
+checks: $(foreach check,$(CHECKS),$(CHECK_BUILD)/$(check).log)
+
+# Bad partitions that the checks must reject, each made from the one under test
+$(CHECK_BUILD)/cases/%.odb: tests/cases/%.tcl $(CHECK_DB_mce_bank)
+	@echo "check: bad input $*"
+	@mkdir -p $(@D)
+	@DESIGN=mce_bank RESULTS=build/layout/mce_bank SDC=constraints/mce_bank_func.sdc \
+	  CASE_INPUT=$(CHECK_DB_mce_bank) CASE_OUTPUT=$@ $(PNR) -exit $< > $(@D)/$*.log 2>&1 \
+	  || { cat $(@D)/$*.log; exit 1; }
+	@grep '^case:' $(@D)/$*.log
+
+# Run a check on a bad partition and the top under test: check, bad input
+define check_case
+$(CHECK_BUILD)/cases/$(1).log: $(CHECK_BUILD)/cases/$(2).odb scripts/$(1).tcl scripts/check_common.tcl $(CHECK_DB_sculpin_mce)
+	@echo "check: $(1) on the bad input $(2), which it must reject"
+	@mkdir -p $$(@D)/$(1)
+	@if LEVEL=mce_bank CHECK_DB=$$< SUMMARY=$$(@D)/$(1)/mce_bank.txt \
+	    $$(PNR) -exit scripts/$(1).tcl > $$@.part 2>&1 \
+	  && LEVEL=sculpin_mce CHECK_DB=$(CHECK_DB_sculpin_mce) SUMMARY=$$(@D)/$(1)/sculpin_mce.txt \
+	    PARTITION_SUMMARY=$$(@D)/$(1)/mce_bank.txt $$(PNR) -exit scripts/$(1).tcl >> $$@.part 2>&1; then \
+	  cat $$@.part; echo "check: $(1) passed the bad input $(2)"; exit 1; \
+	fi
+	@grep -q '^check .* FAIL ' $$@.part || { cat $$@.part; echo "check: $(1) stopped on $(2) without a breach"; exit 1; }
+	@grep -E '^(FIGURE|check )' $$@.part
+	@mv $$@.part $$@
+endef
+
+$(eval $(call check_case,chain_lengths,moved_flops))
+$(eval $(call check_case,vt_share,slvt_swap))
+$(eval $(call check_case,hold_buffers,hold_padding))
+
+checks-cases: $(foreach check,$(CHECKS),$(CHECK_BUILD)/cases/$(check).log)
