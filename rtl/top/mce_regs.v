@@ -74,6 +74,7 @@ module mce_regs (
     localparam [2:0] CORE_BANK    = 3'd4;
     localparam [2:0] CORE_FINISH  = 3'd5;
     localparam [2:0] CORE_DONE    = 3'd6;
+    localparam [2:0] CORE_REFUSE  = 3'd7;
 
     localparam [3:0] SESSION_PULSE     = 4'd11;
     localparam [3:0] SESSION_WRITE_END = 4'd12;
@@ -88,6 +89,7 @@ module mce_regs (
     wire         core_done_sync;
     wire         ready_sync;
     wire         hold_sync;
+    wire         alive_sync;
     wire         mbist_done_sync;
     wire         mbist_fail_sync;
 
@@ -101,7 +103,7 @@ module mce_regs (
     reg  [15:0]  access_addr;
     reg  [31:0]  access_wdata;
     reg  [3:0]   session_count;
-    reg  [3:0]   status_launch;
+    reg  [4:0]   status_launch;
     reg  [3:0]   cfg_ack_q;
     reg  [127:0] cfg_rdata_q;
 
@@ -139,11 +141,11 @@ module mce_regs (
         .q     (core_done_sync)
     );
 
-    mce_sync #(.WIDTH(4)) u_status_sync (
+    mce_sync #(.WIDTH(5)) u_status_sync (
         .clk   (reg_clk),
         .rst_n (reg_rst_n),
         .d     (status_launch),
-        .q     ({mbist_fail_sync, mbist_done_sync, hold_sync, ready_sync})
+        .q     ({alive_sync, mbist_fail_sync, mbist_done_sync, hold_sync, ready_sync})
     );
 
     // Port side of the handshake
@@ -182,7 +184,7 @@ module mce_regs (
                         if (!port_write)
                             reg_rdata <= port_is_id ? ID_VALUE : status_value;
                         port_state <= PORT_RELEASE;
-                    end else if (!port_is_core || !ready_sync) begin
+                    end else if (!port_is_core || !alive_sync) begin
                         reg_ack    <= 1'b1;
                         reg_err    <= 1'b1;
                         port_state <= PORT_RELEASE;
@@ -192,8 +194,9 @@ module mce_regs (
                     end
                 end
 
-                // The core ignores requests while it is not ready, so a
-                // core reset during the wait ends here with an error.
+                // A core in reset cannot answer, so a core reset during the
+                // wait ends here with an error. A clearing core answers
+                // with an error itself.
                 PORT_WAIT: begin
                     if (core_done_sync) begin
                         reg_ack <= 1'b1;
@@ -202,7 +205,7 @@ module mce_regs (
                             reg_rdata <= core_rdata;
                         port_request <= 1'b0;
                         port_state   <= PORT_RELEASE;
-                    end else if (!ready_sync) begin
+                    end else if (!alive_sync) begin
                         reg_ack      <= 1'b1;
                         reg_err      <= 1'b1;
                         port_request <= 1'b0;
@@ -252,9 +255,9 @@ module mce_regs (
     // mbist_fail_any may come from gates, and a synchronizer must see one flop.
     always @(posedge clk) begin
         if (!rst_n)
-            status_launch <= 4'd0;
+            status_launch <= 5'd0;
         else
-            status_launch <= {mbist_fail_any, mbist_done, mbist_hold, core_ready};
+            status_launch <= {1'b1, mbist_fail_any, mbist_done, mbist_hold, core_ready};
     end
 
     // Register the bank answers
@@ -344,6 +347,11 @@ module mce_regs (
                 end
             end
 
+            CORE_REFUSE: begin
+                answer_load = 1'b1;
+                answer_err  = 1'b1;
+            end
+
             CORE_BANK: begin
                 if (cfg_ack_q[bank_select]) begin
                     answer_load = 1'b1;
@@ -404,6 +412,12 @@ module mce_regs (
                 CORE_IDLE: begin
                     if (request_sync && core_ready)
                         core_state <= CORE_DECODE;
+                    else if (request_sync)
+                        core_state <= CORE_REFUSE;
+                end
+
+                CORE_REFUSE: begin
+                    core_state <= CORE_FINISH;
                 end
 
                 CORE_DECODE: begin
@@ -472,10 +486,6 @@ module mce_regs (
                         core_done  <= 1'b0;
                         core_state <= CORE_IDLE;
                     end
-                end
-
-                default: begin
-                    core_state <= CORE_IDLE;
                 end
             endcase
         end
