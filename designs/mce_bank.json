@@ -47,8 +47,18 @@
     ],
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=ports",
+      "+test=subbank",
+      "+test=resets",
+      "+test=mbist",
+      "+test=limits",
+      "+test=egress",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/mce_ref_model.sv",
