@@ -27,7 +27,7 @@ that covers each fault in the last column.
        never ends, and its descriptor room leaks.
      - The context of each of the six ports is held in flops in
        ``mce_admit`` and is read and written in the decision cycle.
-     - Bench run review, with one port's packets spread over all four lanes
+     - Bench run ports, with one port's packets spread over all four lanes
        and every copy compared cell by cell with the reference model.
    * - R2
      - high
@@ -41,7 +41,7 @@ that covers each fault in the last column.
        the macros, and a two-word prefetch lets one macro be written while the
        other is read.
      - Bench run workload, in its phase of two single-cell lane packets and
-       two slots a cycle. Bench run limits, with four single-cell mirrored
+       two slots a cycle. Bench run ports, with four single-cell mirrored
        packets in one cycle.
    * - R3
      - high
@@ -52,8 +52,9 @@ that covers each fault in the last column.
      - A skid queue of ``SKID_MARK`` + 8 entries in each partition absorbs the
        whole hold loop and raises ``lane_hold``. A full conflict queue stops
        the skid, so ``CONFLICT_DEPTH`` sets only the throughput.
-     - Bench run limits, with same-sub-bank lanes and enqueues at full rate,
-       assertions on queue occupancy and every pointer returned at the end.
+     - Bench run subbank, with same-sub-bank lanes and enqueues at full
+       rate and every pointer returned at the end. Queue occupancy inside the
+       bank is judged only through the holds and the returns.
    * - R4
      - medium
      - Up to four sub-banks of one bank can free a pointer in the same cycle,
@@ -62,7 +63,7 @@ that covers each fault in the last column.
      - Each bank has an 8-entry return queue, and its sub-banks stop reading
        while it holds more than two entries. Only the contention-free return
        is bound to 8 cycles.
-     - Bench run review, with slot offers and lane releases freeing pointers
+     - Bench run subbank, with slot offers and lane releases freeing pointers
        of one bank in the same cycle. Sub-bank model in ``make model``.
    * - R5
      - high
@@ -126,7 +127,8 @@ that covers each fault in the last column.
      - The TAP state, the instruction register and the MBIST request flop
        are reset asynchronously from ``trst_n``, as IEEE 1149.1 requires, and
        are left out of the scan chains.
-     - Bench run resets, with ``trst_n`` pulsed while TCK is stopped.
+     - Bench run mbist, with ``trst_n`` pulsed while TCK is stopped and a
+       core reset after it.
    * - R11
      - high
      - When enqueue writes had priority on the write port, the write-back of
@@ -136,7 +138,7 @@ that covers each fault in the last column.
      - A write-back is made in the cycle after its read and never waits
        (:doc:`plan`, section Sub-bank). Enqueue updates wait for a cycle
        without a write-back instead.
-     - Bench run review, reusing a pointer while its sub-bank is busy.
+     - Bench run subbank, reusing a pointer while its sub-bank is busy.
        Sub-bank model in ``make model``.
    * - R12
      - high
@@ -146,7 +148,7 @@ that covers each fault in the last column.
      - Each sub-bank has an 8-entry enqueue queue. A request whose counter
        matches a waiting update is not read until the update is written, and
        two or more waiting updates stop reads and raise ``enq_hold``.
-     - Bench run limits, with enqueues and releases sustained on one
+     - Bench run subbank, with enqueues and releases sustained on one
        sub-bank. Sub-bank model in ``make model``.
    * - R13
      - high
@@ -156,8 +158,8 @@ that covers each fault in the last column.
      - ``desc_ready`` is not registered and loads the descriptor output
        register directly, so the next beat is at the pins in the following
        cycle.
-     - Bench run review, with ``desc_ready`` toggled every cycle and at
-       random.
+     - Bench run egress, with ``desc_ready`` toggled every cycle, held low
+       for long stretches and at random.
 
 A bench run is one named run of the top-level testbench
 ``tb/sculpin_mce_tb.sv``. R7 to R9 are covered by timing, power grid and
