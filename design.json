@@ -77,7 +77,8 @@
       "+test=limits",
       "+test=egress",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=buckets"
     ],
     "timescale": "1ns/1ps"
   },

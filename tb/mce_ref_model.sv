@@ -354,7 +354,7 @@ package mce_ref;
 
     // Possible LEVEL readings between two lane cycles
     function void level_range(int b, int from, int to, output int lo, output int hi, output bit known);
-      known = level_known[b] && (refill_interval <= 1 || phase_known || level[b] == burst[b]);
+      known = level_known[b] && (refill_interval <= 1 || phase_known || level[b] == burst[b] || rate[b] == 0);
       advance_bucket(b, from);
       lo = level[b];
       hi = level[b];

@@ -1007,6 +1007,7 @@ module sculpin_mce_tb;
     $display("FIGURE slot_fill_pct %0.2f", fill_pct);
     gen_pairs = 0;
     drain("workload");
+    check_levels("workload");
     check_counters("workload");
     finish_run();
   endtask
@@ -1086,6 +1087,7 @@ module sculpin_mce_tb;
     if (model.fill_latency_max != FILL_CYCLES)
       fail($sformatf("fill latency %0d cycles, specified %0d", model.fill_latency_max, FILL_CYCLES));
     drain("latency");
+    check_levels("latency");
     check_counters("latency");
     finish_run();
   endtask
@@ -1165,6 +1167,7 @@ module sculpin_mce_tb;
       end
     end
     drain("R2");
+    check_levels("ports");
     check_counters("ports");
     finish_run();
   endtask
@@ -1199,7 +1202,35 @@ module sculpin_mce_tb;
     end
     drain("R3");
 
-    mixed_frees();
+    // Press every bank at once, each on one sub-bank, and rotate until all sixteen have been pressed
+    for (int turn = 0; turn < 4; turn++) begin
+      longint lh0;
+      longint sent0;
+      int     c0;
+      $display("[%0d] R3: every bank pressed on one sub-bank, bank n on sub-bank (n + %0d) mod 4", cyc, turn);
+      gen_defaults();
+      free_lifo = 1;
+      for (int b = 0; b < 4; b++) gen_sub[b] = (b + turn) % 4;
+      gen_sub_strict = 1;
+      gen_pool_target = 4;
+      gen_refs_max = 4;
+      gen_len_min = 1;
+      gen_len_max = 8;
+      lh0 = lane_hold_rises;
+      sent0 = lanes_sent;
+      c0 = cyc;
+      gen_on = 1;
+      step(400);
+      $display("[%0d] R3: %0d lane cells in %0d cycles, lane_hold rose %0d times", cyc, lanes_sent - sent0, cyc - c0,
+               lane_hold_rises - lh0);
+      drain($sformatf("R3 turn %0d", turn));
+    end
+
+    // Meet both kinds of free in the return queue of every bank
+    mixed_frees(2, 0, 900);
+    mixed_frees(0, 1, 300);
+    mixed_frees(1, 2, 300);
+    mixed_frees(3, 3, 300);
 
     $display("[%0d] sub-bank 1 of bank 0 with every cell dequeued twice back to back", cyc);
     gen_defaults();
@@ -1219,6 +1250,7 @@ module sculpin_mce_tb;
     case_consecutive_decrements();
     case_enqueue_beside_read();
     case_reuse_while_writeback_waits();
+    check_levels("subbank");
     check_counters("subbank");
     finish_run();
   endtask
@@ -1353,29 +1385,30 @@ module sculpin_mce_tb;
     end
   endtask
 
-  // Sub-bank 0 of bank 2 is slowed by enqueue updates on three cycles of four, while copy reads
-  // of sub-banks 1 to 3 free pointers, so that both kinds of free meet in the return queue
-  task automatic mixed_frees();
+  // One sub-bank of a bank is slowed by enqueue updates on three cycles of four, while copy reads
+  // of the other sub-banks free pointers, so that both kinds of free meet in the return queue
+  task automatic mixed_frees(int bank, int slow_sub, int cycles);
     int     slow [$];
     int     copied [$];
     longint late0;
     longint returns0;
-    $display("[%0d] R4: copy-read decrements and lane releases freeing pointers of bank 2 together", cyc);
+    $display("[%0d] R4: copy-read decrements and lane releases freeing pointers of bank %0d together, sub-bank %0d slowed",
+             cyc, bank, slow_sub);
     gen_defaults();
     gen_sub_strict = 1;
-    late0 = model.late_returns[2];
-    returns0 = model.bank_ctr[2][BANK_RETURNS];
-    for (int n = 0; n < 900; n++) begin
+    late0 = model.late_returns[bank];
+    returns0 = model.bank_ctr[bank][BANK_RETURNS];
+    for (int n = 0; n < cycles; n++) begin
       int phase;
       int p;
       phase = n % 4;
       dv_clear();
-      if (phase < 2 && slow.size() > 0) dv_lane(0, 2, slow.pop_front(), n % 3, 0, 1, 0, 0);
-      else if (phase == 2 && copied.size() > 0) dv_lane(1, 2, copied.pop_front(), 3 + n % 3, 0, 1, 1, 0);
-      else if (phase == 3) dv_slot(2);
-      p = alloc_ptr(2, (phase == 3) ? 1 + (n / 4) % 3 : 0);
+      if (phase < 2 && slow.size() > 0) dv_lane(0, bank, slow.pop_front(), n % 3, 0, 1, 0, 0);
+      else if (phase == 2 && copied.size() > 0) dv_lane(1, bank, copied.pop_front(), 3 + n % 3, 0, 1, 1, 0);
+      else if (phase == 3) dv_slot(bank);
+      p = alloc_ptr(bank, (phase == 3) ? (slow_sub + 1 + (n / 4) % 3) % 4 : slow_sub);
       if (p >= 0) begin
-        dv_enq(2, p, 1);
+        dv_enq(bank, p, 1);
         if (phase == 3) copied.push_back(p);
         else slow.push_back(p);
       end
@@ -1384,18 +1417,18 @@ module sculpin_mce_tb;
     end
     foreach (slow[i]) begin
       dv_clear();
-      dv_lane(0, 2, slow[i], i % 6, 0, 1, 0, 0);
+      dv_lane(0, bank, slow[i], i % 6, 0, 1, 0, 0);
       dv_push();
     end
     foreach (copied[i]) begin
       dv_clear();
-      dv_lane(0, 2, copied[i], i % 6, 0, 1, 0, 0);
+      dv_lane(0, bank, copied[i], i % 6, 0, 1, 0, 0);
       dv_push();
     end
     wait_directed();
     drain("R4");
-    $display("[%0d] R4: %0d of %0d bank 2 returns came later than 7 cycles after their release", cyc,
-             model.late_returns[2] - late0, model.bank_ctr[2][BANK_RETURNS] - returns0);
+    $display("[%0d] R4: %0d of %0d bank %0d returns came later than 7 cycles after their release", cyc,
+             model.late_returns[bank] - late0, model.bank_ctr[bank][BANK_RETURNS] - returns0, bank);
   endtask
 
   // Each reset alone in mid-traffic
@@ -1513,6 +1546,10 @@ module sculpin_mce_tb;
     reg_read_ok(REG_BUCKET + 63, value);
     if (value !== 32'h0000_0102 && value !== 32'h0000_0305)
       fail($sformatf("BUCKET[63] reads 0x%08h after an aborted write", value));
+
+    // Tell the model which write took effect. No session draws on bucket 63, so it stays at its burst.
+    @(cycle_done);
+    model.set_bucket(63, value[7:0], value[11:8], cyc);
     reg_expect(REG_REFILL, 32'd1);
     step(200);
 
@@ -1539,6 +1576,7 @@ module sculpin_mce_tb;
     step(100);
     reg_expect(REG_STATUS, 32'h1);
     drain("resets");
+    check_levels("resets");
     check_counters("resets");
     finish_run();
   endtask
@@ -1635,6 +1673,7 @@ module sculpin_mce_tb;
     tap_dr(64'h0, 1, got, 0);
     if (got[0] !== 1'b0) fail("MBIST_CTRL still captures a request after the TAP reset");
     drain("after TAP reset");
+    check_levels("after TAP reset");
     check_counters("after TAP reset");
     finish_run();
   endtask
@@ -1919,6 +1958,7 @@ module sculpin_mce_tb;
       reg_expect(REG_SESSION + 20, word);
     end
     drain("session write");
+    check_levels("session write");
     check_counters("session write");
     finish_run();
   endtask
@@ -1970,7 +2010,178 @@ module sculpin_mce_tb;
     end
     ready_mode = 0;
     drain("egress");
+    check_levels("egress");
     check_counters("egress");
+    finish_run();
+  endtask
+
+  // Every bucket, every flag, and a refill interval past 16384
+  function automatic int bucket_burst(int b);
+    return (b % 8 == 5) ? (b / 8) % 4 : 8 + (b * 5) % 17;
+  endfunction
+
+  function automatic int bucket_rate(int b);
+    return (b % 5 == 0) ? 0 : 1 + (b * 3) % 15;
+  endfunction
+
+  // Session s draws on bucket 63 - s, so that no session shares its number with its bucket
+  function automatic int bucket_session(int b);
+    return 63 - b;
+  endfunction
+
+  task automatic configure_buckets(bit randomize);
+    for (int b = 0; b < 64; b++)
+      if (randomize) set_bucket(b, urand(41), urand(4) == 0 ? 0 : 1 + urand(15));
+      else set_bucket(b, bucket_burst(b), bucket_rate(b));
+  endtask
+
+  // Mirrored single-cell packets on the given sessions in two consecutive cycles, each cell
+  // enqueued a cycle ahead, then a gap of slot offers in which the staging queue drains
+  task automatic debit_cycles(int first [$], int second [$], int turn, int gap);
+    int first_ptr [4];
+    int second_ptr [4];
+
+    // Enqueue the first cycle's cells
+    dv_clear();
+    foreach (first[i]) begin
+      first_ptr[i] = alloc_ptr((i + turn) % 4, -1);
+      dv_enq((i + turn) % 4, first_ptr[i], 1);
+    end
+    for (int n = 0; n < 4; n++) dv_slot(n);
+    dv_push();
+
+    // Debit, enqueueing the second cycle's cells
+    dv_clear();
+    foreach (first[i]) dv_lane(i, (i + turn) % 4, first_ptr[i], i, 0, 1, 1, first[i]);
+    foreach (second[i]) begin
+      second_ptr[i] = alloc_ptr((i + turn + 1) % 4, -1);
+      dv_enq((i + turn + 1) % 4, second_ptr[i], 1);
+    end
+    dv_push();
+
+    // Debit again straight after
+    dv_clear();
+    foreach (second[i]) dv_lane(i, (i + turn + 1) % 4, second_ptr[i], 5 - i, 0, 1, 1, second[i]);
+    dv_push();
+
+    // Offer slots while the copies drain
+    for (int k = 0; k < gap; k++) begin
+      dv_clear();
+      for (int n = 0; n < 4; n++) dv_slot(n);
+      dv_push();
+    end
+    wait_directed();
+  endtask
+
+  // Read every LEVEL register and hold it to the model. Call it only while no lane cell is in flight,
+  // because the expected range allows for refill ticks alone.
+  task automatic check_levels(string where);
+    int checked;
+    checked = 0;
+    for (int b = 0; b < 64; b++) begin
+      logic [31:0] value;
+      int          start;
+      int          lo;
+      int          hi;
+      bit          known;
+      start = cyc;
+      reg_read_ok(REG_LEVEL + b, value);
+      model.level_range(b, start, cyc, lo, hi, known);
+      if (known) begin
+        checked++;
+        if (value < lo || value > hi)
+          fail($sformatf("%s: LEVEL[%0d] reads %0d, expected %0d to %0d", where, b, value, lo, hi));
+      end
+    end
+    $display("[%0d] %s: %0d of 64 bucket levels checked", cyc, where, checked);
+  endtask
+
+  task automatic expect_level(int b, int want, string where);
+    logic [31:0] value;
+    reg_read_ok(REG_LEVEL + b, value);
+    $display("[%0d] %s: LEVEL[%0d] reads %0d, expected %0d", cyc, where, b, value, want);
+    if (value !== want) fail($sformatf("%s: LEVEL[%0d] reads %0d, expected %0d", where, b, value, want));
+  endtask
+
+  task automatic test_buckets();
+    int written;
+    int probe_rate [4] = '{1, 5, 9, 15};
+    startup();
+    gen_defaults();
+    $display("[%0d] programming all 64 buckets and sessions", cyc);
+    configure_buckets(0);
+    for (int b = 0; b < 64; b++) set_session(bucket_session(b), 1, b, 1 + b % 4, b);
+    check_levels("buckets programmed");
+
+    // Probe all four flags of each bucket in the cycle after one to four debits
+    $display("[%0d] every bucket, refill stopped: one to four debits, then four in the next cycle", cyc);
+    for (int b = 0; b < 64; b++)
+      for (int k = 0; k < 3; k++) begin
+        int first [$];
+        int second [$];
+        repeat ((k == 0) ? 1 : 1 + (b + k) % 4) first.push_back(bucket_session(b));
+        repeat (4) second.push_back(bucket_session(b));
+        debit_cycles(first, second, (b + k) % 4, 5);
+      end
+    drain("every bucket");
+    check_levels("every bucket");
+    check_counters("every bucket");
+
+    // Fill every bucket again before refill starts, because the bench cannot see the cycle in which
+    // the interval lands, and a bucket below its burst would gain ticks that the model does not count
+    $display("[%0d] refill every cycle: random sessions over all buckets, up to four debits of one bucket a cycle", cyc);
+    configure_buckets(1);
+    set_refill(1);
+    for (int k = 0; k < 160; k++) begin
+      int pick [2];
+      int first [$];
+      int second [$];
+      pick[0] = urand(64);
+      pick[1] = urand(64);
+      repeat (1 + urand(4)) first.push_back(bucket_session(pick[urand(2)]));
+      repeat (1 + urand(4)) second.push_back(bucket_session(pick[urand(2)]));
+      debit_cycles(first, second, k % 4, 5);
+    end
+    drain("refill every cycle");
+    check_levels("refill every cycle");
+
+    // Let every bucket fill before refill stops
+    step(64);
+    set_refill(0);
+    for (int i = 0; i < 4; i++) set_bucket(60 + i, 40, probe_rate[i]);
+    begin
+      int first [$];
+      int second [$];
+      repeat (4) first.push_back(bucket_session(60));
+      repeat (4) second.push_back(bucket_session(61));
+      debit_cycles(first, second, 0, 5);
+      first.delete();
+      second.delete();
+      repeat (4) first.push_back(bucket_session(62));
+      repeat (4) second.push_back(bucket_session(63));
+      debit_cycles(first, second, 1, 5);
+    end
+    drain("probe buckets");
+    for (int i = 0; i < 4; i++) expect_level(60 + i, 36, "probe buckets drawn");
+
+    // Check the first tick of a long interval
+    $display("[%0d] refill interval 16400", cyc);
+    set_refill(16400);
+    written = cyc;
+    check_levels("long interval");
+    at_cycle(written + 8000);
+    for (int i = 0; i < 4; i++) expect_level(60 + i, 36, "half an interval after the write");
+    at_cycle(written + 16200);
+    for (int i = 0; i < 4; i++) expect_level(60 + i, 36, "200 cycles before the first tick");
+    at_cycle(written + 16500);
+    for (int i = 0; i < 4; i++)
+      expect_level(60 + i, (36 + probe_rate[i] > 40) ? 40 : 36 + probe_rate[i], "100 cycles after the first tick");
+
+    // Stop refill and fill the probe buckets again, so that the model knows every level
+    set_refill(0);
+    for (int i = 0; i < 4; i++) set_bucket(60 + i, 40, probe_rate[i]);
+    check_levels("buckets");
+    check_counters("buckets");
     finish_run();
   endtask
 
@@ -2009,6 +2220,7 @@ module sculpin_mce_tb;
       step(500);
       drain($sformatf("random phase %0d", phase));
       if (phase % 2 == 1) begin
+        check_levels($sformatf("random phase %0d", phase));
         for (int s = 0; s < 8; s++) set_bucket(s, 8 + 4 * s, 0);
         check_counters($sformatf("random phase %0d", phase));
       end
@@ -2045,6 +2257,7 @@ module sculpin_mce_tb;
       "limits": test_limits();
       "egress": test_egress();
       "random": test_random();
+      "buckets": test_buckets();
       default: begin
         $display("ERROR: unknown test %s", test);
         $display("BENCH FAIL");
