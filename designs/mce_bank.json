@@ -57,7 +57,8 @@
       "+test=egress",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=buckets"
+      "+test=buckets",
+      "+test=mbist_faults +mem_stuck_bit=5"
     ],
     "timescale": "1ns/1ps"
   },

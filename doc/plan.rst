@@ -487,3 +487,8 @@ and the top 32. Chain n runs ``scan_in[n]``, top segment n, partition n/8
 segment n mod 8, then ``scan_out[n]``. A lockup latch (DLLx1) is placed at
 every partition entry and exit and at every clock-domain change in a chain.
 Scan flops are swapped after the floorplan and stitched by placement.
+
+The macro models written for simulation take the plusarg ``+mem_stuck_bit=N``,
+which sticks read bit N of every instance at 0. The bench run
+``mbist_faults`` uses it to show that every one of the 26 engines reports a
+fault in its own macro.

@@ -1678,6 +1678,35 @@ module sculpin_mce_tb;
     finish_run();
   endtask
 
+  // MBIST with a stuck read bit in every macro
+  task automatic test_mbist_faults();
+    logic [63:0] got;
+    int          guard;
+    int          stuck_bit;
+    startup();
+    if (!$value$plusargs("mem_stuck_bit=%d", stuck_bit))
+      fail("the run needs +mem_stuck_bit, which the macro models read");
+    $display("[%0d] MBIST with read bit %0d of every macro stuck at 0", cyc, stuck_bit);
+    tap_ir(4'b1000);
+    tap_dr(64'h1, 1, got, 1);
+    step(60);
+    if (lane_hold !== 1'b1 || enq_hold !== 1'b1) fail("holds not high after the MBIST request");
+
+    // Expect every macro to fail
+    tap_ir(4'b1001);
+    guard = 0;
+    got = 0;
+    while (got[0] !== 1'b1 && guard < 40) begin
+      tap_dr(0, 28, got, 0);
+      guard++;
+    end
+    $display("[%0d] MBIST status 0x%07h after %0d polls", cyc, got[27:0], guard);
+    if (got[0] !== 1'b1) fail("MBIST never finished");
+    if (got[27:1] !== 27'h7FF_FFFF) fail($sformatf("MBIST status 0x%07h, expected every fail bit set", got[27:0]));
+    expect_status(32'hF, "after MBIST with faults");
+    finish_run();
+  endtask
+
   // Buckets, descriptor room, copy credit, session writes and protocol errors
   task automatic test_limits();
     logic [31:0] value;
@@ -2258,6 +2287,7 @@ module sculpin_mce_tb;
       "egress": test_egress();
       "random": test_random();
       "buckets": test_buckets();
+      "mbist_faults": test_mbist_faults();
       default: begin
         $display("ERROR: unknown test %s", test);
         $display("BENCH FAIL");

@@ -14,10 +14,21 @@ module fakeregfile_128x64 (
 
     reg [63:0] memory [0:127];
 
+    // Stick one read bit at 0 in every instance for MBIST fault runs
+    integer stuck_bit;
+    reg [63:0] stuck_mask;
+
+    initial begin
+        stuck_mask = 64'd0;
+        if ($value$plusargs("mem_stuck_bit=%d", stuck_bit)) begin
+            stuck_mask[stuck_bit] = 1'b1;
+        end
+    end
+
     // Read the old word on a collision
     always @(posedge rclk) begin
         if (ren_in) begin
-            rdata_out <= memory[raddr_in];
+            rdata_out <= memory[raddr_in] & ~stuck_mask;
         end
     end
 
