@@ -49,9 +49,11 @@ set_output_delay {*}$core -min 0 [get_ports {desc_valid desc_data}]
 set_input_delay {*}$core -max 500 [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
 
-# The tester reads scan_out only while shifting, and the last lockup latch of each chain is
-# open in the low phase of clk, so the pin has no meaning in this mode.
-set_false_path -to [get_ports scan_out]
+# clk: scan chain outputs
+# The tester reads scan_out only in shift, and the last lockup latch of each chain opens in
+# the low phase of clk, so the pin gets no budget here: a zero output delay keeps it timed.
+set_output_delay {*}$core -max 0 [get_ports scan_out]
+set_output_delay {*}$core -min 0 [get_ports scan_out]
 
 # reg_clk: register port
 set register [at_mean_arrival reg_clk]
