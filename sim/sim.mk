@@ -1,7 +1,7 @@
 # Netlist simulations and target checks
 
-SIM_BUILD = build/sim
-CHECK_BUILD = build/checks
+SIM_BUILD ?= build/sim
+CHECK_BUILD ?= build/checks
 
 # Netlists, chain map and databases under test. Point these at the final
 # views once the layout writes them.
