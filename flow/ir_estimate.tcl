@@ -21,10 +21,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "ir estimate: %.1f mW of memories over %.3f x %.3f um" $total_mw $die_width $die_height]
 
-# Lay the bumps on a 50 um checkerboard centred on the die
+# Lay the bumps on a 50 um checkerboard centred on the die, as many as fit
+# with their 16 um pads inside it. A count of the die's whole pitches gave
+# two rows on the 140 um height where three fit.
 set pitch 50.0
-set columns [expr {int($die_width / $pitch)}]
-set rows [expr {int($die_height / $pitch)}]
+set pad 16.0
+set columns [expr {int(($die_width - $pad) / $pitch) + 1}]
+set rows [expr {int(($die_height - $pad) / $pitch) + 1}]
 set x0 [expr {($die_width - ($columns - 1) * $pitch) / 2}]
 set y0 [expr {($die_height - ($rows - 1) * $pitch) / 2}]
 set bumps {}
@@ -35,8 +38,7 @@ for {set i 0} {$i < $columns} {incr i} {
   }
 }
 
-# Feed each bump as points on the M9 straps of its net under its 16 um pad
-set pad 16.0
+# Feed each bump as points on the M9 straps of its net under its pad
 set sources [open $results/power_sources.toml w]
 foreach net {VDD VSS} {
   set volts [expr {$net eq "VDD" ? $supply : 0.0}]

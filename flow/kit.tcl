@@ -15,25 +15,36 @@ foreach macro {fakeregfile_128x64 fakeram7_64x28 fakeram_256x64} {
   lappend macro_lefs $platform/lef/$macro.lef
 }
 
-# One corner a session: placement is timed at SS, 0.63 V, 100 C, and the
-# partition's typical and fast views are written in sessions of their own
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-set liberty_files {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+# List the Liberty of one corner, with every cell flavour, the memories
+# and, at the top, the partition's own view of that corner
+proc corner_liberty {corner} {
+  global platform design results
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+    }
+    lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
   }
-  lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+  foreach macro {fakeregfile_128x64 fakeram7_64x28 fakeram_256x64} {
+    lappend files $platform/lib/NLDM/$macro.lib
+  }
+  if {$design eq "sculpin_mce"} {
+    lappend files [file dirname $results]/mce_bank/mce_bank_[string tolower $corner].lib
+  }
+  return $files
 }
-foreach macro {fakeregfile_128x64 fakeram7_64x28 fakeram_256x64} {
-  lappend liberty_files $platform/lib/NLDM/$macro.lib
-}
+
+# Placement is timed at SS, 0.63 V, 100 C alone. The clock tree and routing
+# stages load SS and FF together, and each partition view is written in a
+# session of its own corner.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set liberty_files [corner_liberty $corner]
 
 # Partition abstract, for the top
 if {$design eq "sculpin_mce"} {
   set bank_dir [file dirname $results]/mce_bank
   lappend macro_lefs $bank_dir/mce_bank.lef
-  lappend liberty_files $bank_dir/mce_bank_[string tolower $corner].lib
 }
 
 set sdc_file $::env(SDC)

@@ -1,22 +1,42 @@
-# Layout through placement
+# Layout
 
 LAYOUT = build/layout
+HANDOFF = build/handoff
 OPENROAD ?= openroad
-PNR_THREADS = 4
+KLAYOUT ?= klayout
+PNR_THREADS = 8
+KIT = $(FLOW_HOME)/platforms/asap7
 
 LAYOUT_NETLIST_mce_bank ?= build/synth/mce_bank/netlist.v
 LAYOUT_NETLIST_sculpin_mce ?= build/synth/sculpin_mce/netlist.v
 LAYOUT_SDC_mce_bank = constraints/mce_bank_func.sdc
 LAYOUT_SDC_sculpin_mce = constraints/sculpin_mce_func.sdc
+LAYOUT_MODES = func shift capture mbist
 
-# The top places the partition from its abstract and reads its chain segments
-BANK_VIEWS = $(LAYOUT)/mce_bank/mce_bank.lef $(foreach corner,ss tt ff,$(LAYOUT)/mce_bank/mce_bank_$(corner).lib)
+# The top places the partition from its routed abstract, times it by its
+# views and reads its chain segments
+VIEWS_mce_bank = $(LAYOUT)/mce_bank/mce_bank.lef $(foreach corner,ss tt ff,$(LAYOUT)/mce_bank/mce_bank_$(corner).lib)
+VIEWS_sculpin_mce = $(LAYOUT)/sculpin_mce/sculpin_mce.lef \
+  $(foreach corner,ss tt ff,$(LAYOUT)/sculpin_mce/sculpin_mce_$(corner).lib)
 LAYOUT_EXTRA_mce_bank =
 LAYOUT_EXTRA_sculpin_mce = $(LAYOUT)/mce_bank/mce_bank.lef $(LAYOUT)/mce_bank/mce_bank_ss.lib
 STITCH_EXTRA_mce_bank =
 STITCH_EXTRA_sculpin_mce = $(LAYOUT)/mce_bank/scan_segments.txt
+TIMED_EXTRA_mce_bank =
+TIMED_EXTRA_sculpin_mce = $(VIEWS_mce_bank)
 
 LAYOUT_COMMON = flow/kit.tcl flow/open.tcl flow/routing_layers.tcl
+TIMED_COMMON = $(LAYOUT_COMMON) flow/report.tcl
+
+# Cell and memory views for the GDS merge. The kit ships no layout for the
+# memories, so their cells stay empty.
+GDS_CELLS = $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EXTRA_mce_bank =
+GDS_EXTRA_sculpin_mce = $(LAYOUT)/mce_bank/final.gds
+KLAYOUT_LEFS_mce_bank = $(KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeram7_64x28 fakeram_256x64,$(KIT)/lef/$(macro).lef)
+KLAYOUT_LEFS_sculpin_mce = $(KLAYOUT_LEFS_mce_bank) $(LAYOUT)/mce_bank/mce_bank.lef
 
 # Run one stage script of one level
 layout_run = @echo "layout: $(1) $(2)$(if $(4), $(4))"; \
@@ -24,17 +44,26 @@ layout_run = @echo "layout: $(1) $(2)$(if $(4), $(4))"; \
   $(PNR) -exit -threads $(PNR_THREADS) -log $(LAYOUT)/$(1)/$(2)$(if $(4),_$(4)).log flow/$(2).tcl > /dev/null \
   || { tail -20 $(LAYOUT)/$(1)/$(2)$(if $(4),_$(4)).log; exit 1; }
 
-# A stage reruns when the content of its inputs changes, not their dates:
-# each stage keeps the checksums of its inputs and rewrites them only when
-# they differ.
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stage keeps the checksums of its inputs and rewrites them only when
+# they differ. A stage that writes several files names them all, so that
+# make looks at their new dates.
 define layout_stage
 $(LAYOUT)/$(1)/$(2).sums: FORCE $(3)
 	@mkdir -p $$(@D)
 	@sha1sum $(3) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
-$(LAYOUT)/$(1)/$(4): $(LAYOUT)/$(1)/$(2).sums
+$(addprefix $(LAYOUT)/$(1)/,$(4)) &: $(LAYOUT)/$(1)/$(2).sums
 	$$(call layout_run,$(1),$(2),$(LAYOUT_SDC_$(1)))
+endef
+
+define handoff_copy
+$(HANDOFF)/$(1)/$(2): $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+HANDOFF_$(1) += $(HANDOFF)/$(1)/$(2)
+
 endef
 
 define layout_level
@@ -49,9 +78,18 @@ $(call layout_stage,$(1),global_place,flow/global_place.tcl $(LAYOUT_COMMON) \
   $(LAYOUT)/$(1)/3_scan.odb,4_gplace.odb)
 $(call layout_stage,$(1),scan_stitch,flow/scan_stitch.tcl flow/scan_common.tcl $(LAYOUT_COMMON) \
   $(LAYOUT)/$(1)/4_gplace.odb $(STITCH_EXTRA_$(1)),5_stitch.odb)
-$(call layout_stage,$(1),place,flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT)/$(1)/5_stitch.odb,6_place.odb)
-
-$(LAYOUT)/$(1)/6_place.def $(LAYOUT)/$(1)/6_place.v: $(LAYOUT)/$(1)/6_place.odb
+$(call layout_stage,$(1),place,flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT)/$(1)/5_stitch.odb,\
+  6_place.odb 6_place.def 6_place.v)
+$(call layout_stage,$(1),clock_tree,flow/clock_tree.tcl flow/scan_common.tcl $(TIMED_COMMON) \
+  $(LAYOUT)/$(1)/6_place.odb $(TIMED_EXTRA_$(1)),7_cts.odb)
+$(call layout_stage,$(1),global_route,flow/global_route.tcl $(TIMED_COMMON) \
+  $(LAYOUT)/$(1)/7_cts.odb $(TIMED_EXTRA_$(1)),8_groute.odb)
+$(call layout_stage,$(1),route,flow/route.tcl $(TIMED_COMMON) $(LAYOUT)/$(1)/8_groute.odb $(TIMED_EXTRA_$(1)),\
+  9_route.odb 9_route.spef)
+$(call layout_stage,$(1),eco,flow/eco.tcl $(TIMED_COMMON) $(LAYOUT)/$(1)/9_route.odb $(LAYOUT)/$(1)/9_route.spef \
+  $(TIMED_EXTRA_$(1)),10_eco.odb 10_eco.spef)
+$(call layout_stage,$(1),final,flow/final.tcl $(TIMED_COMMON) $(LAYOUT)/$(1)/10_eco.odb $(TIMED_EXTRA_$(1)),\
+  final.odb final.def final.v final.spef)
 
 $(LAYOUT)/$(1)/check.log: $(LAYOUT)/$(1)/6_place.odb flow/check_floorplan.tcl flow/scan_common.tcl \
   flow/kit.tcl flow/routing_layers.tcl $(STITCH_EXTRA_$(1))
@@ -67,37 +105,95 @@ doc/images/$(1)_placed.png: $(LAYOUT)/$(1)/6_place.def flow/image.tcl
 	@DESIGN=$(1) RESULTS=$(LAYOUT)/$(1) IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS) flow/image.tcl > $(LAYOUT)/$(1)/image.log 2>&1 \
 	  || { tail -20 $(LAYOUT)/$(1)/image.log; exit 1; }
+
+# Abstract and timing views, one corner a session, from constraints without
+# the driving cell, which the view would count into every clock arc
+$(LAYOUT)/$(1)/views.sdc: $(LAYOUT_SDC_$(1))
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(VIEWS_$(1)) &: $(LAYOUT)/$(1)/final.odb $(LAYOUT)/$(1)/final.spef $(LAYOUT)/$(1)/views.sdc flow/abstract.tcl \
+  $(LAYOUT_COMMON) $(TIMED_EXTRA_$(1))
+	$$(call layout_run,$(1),abstract,$(LAYOUT)/$(1)/views.sdc)
+	$$(call layout_run,$(1),abstract,$(LAYOUT)/$(1)/views.sdc,TT)
+	$$(call layout_run,$(1),abstract,$(LAYOUT)/$(1)/views.sdc,FF)
+
+# Merge the cells' layouts into the routed DEF. The technology file finds
+# its LEFs from the DEF's folder.
+$(LAYOUT)/$(1)/klayout.lyt: $(KLAYOUT_LEFS_$(1))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $$@ --lef-files $(KLAYOUT_LEFS_$(1)) --reference-dir $(LAYOUT)/$(1)
+
+# KLayout stamps the GDS with the time it is written, so it is written again
+# only when its inputs' content changes. The top's sign-off asks that the
+# partition's GDS be the very file that its own run judged.
+$(LAYOUT)/$(1)/gds.sums: FORCE $(LAYOUT)/$(1)/final.def $(LAYOUT)/$(1)/klayout.lyt $(GDS_EXTRA_$(1))
+	@sha1sum $$(filter-out FORCE,$$^) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(LAYOUT)/$(1)/final.gds: $(LAYOUT)/$(1)/gds.sums
+	@echo "layout: $(1) GDS"
+	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(LAYOUT)/$(1)/final.def \
+	  -rd in_files="$(GDS_CELLS) $(GDS_EXTRA_$(1))" -rd seal_file= -rd out_file=$(LAYOUT)/$(1)/final_part.gds \
+	  -rd tech_file=$(LAYOUT)/$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT)/$(1)/gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/$(1)/gds.log; exit 1; }
+	@mv $(LAYOUT)/$(1)/final_part.gds $$@
+
+# Flat timing of the routed levels, one mode a session
+$(LAYOUT)/$(1)/flat_timing.txt: flow/flat_timing.tcl $(LAYOUT_COMMON) $(LAYOUT)/$(1)/final.v \
+  $(LAYOUT)/$(1)/final.spef $(TIMED_EXTRA_$(1)) $(if $(filter sculpin_mce,$(1)),$(LAYOUT)/mce_bank/final.v \
+  $(LAYOUT)/mce_bank/final.spef) $(foreach mode,$(LAYOUT_MODES),constraints/$(1)_$(mode).sdc)
+	@rm -f $$@.part
+	@for mode in $(LAYOUT_MODES); do \
+	  echo "layout: $(1) flat timing $$$$mode"; \
+	  DESIGN=$(1) RESULTS=$(LAYOUT)/$(1) SDC=constraints/$(1)_$$$$mode.sdc MODE=$$$$mode \
+	    $(PNR) -exit -threads $(PNR_THREADS) -log $(LAYOUT)/$(1)/flat_$$$$mode.log flow/flat_timing.tcl > /dev/null \
+	    || { tail -20 $(LAYOUT)/$(1)/flat_$$$$mode.log; exit 1; }; \
+	  grep '^flat:' $(LAYOUT)/$(1)/flat_$$$$mode.log >> $$@.part; \
+	done
+	@mv $$@.part $$@
+	@cat $$@
+
+# Hand-off views
+$(call handoff_copy,$(1),$(1).gds,$(LAYOUT)/$(1)/final.gds)
+$(call handoff_copy,$(1),$(1).v,$(LAYOUT)/$(1)/final.v)
+$(call handoff_copy,$(1),$(1).spef,$(LAYOUT)/$(1)/final.spef)
+$(call handoff_copy,$(1),$(1).lef,$(LAYOUT)/$(1)/$(1).lef)
+$(foreach corner,ss tt ff,$(call handoff_copy,$(1),$(1)_$(corner).lib,$(LAYOUT)/$(1)/$(1)_$(corner).lib))
+$(foreach mode,$(LAYOUT_MODES),$(call handoff_copy,$(1),$(1)_$(mode).sdc,constraints/$(1)_$(mode).sdc))
 endef
 
 $(foreach level,mce_bank sculpin_mce,$(eval $(call layout_level,$(level))))
-
-# Partition abstract for the top: LEF from the placed database for now,
-# and timing views, one corner a session, from constraints without the
-# driving cell
-$(LAYOUT)/mce_bank/views.sdc: $(LAYOUT_SDC_mce_bank)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(BANK_VIEWS) &: $(LAYOUT)/mce_bank/6_place.odb $(LAYOUT)/mce_bank/views.sdc flow/abstract.tcl $(LAYOUT_COMMON)
-	$(call layout_run,mce_bank,abstract,$(LAYOUT)/mce_bank/views.sdc)
-	$(call layout_run,mce_bank,abstract,$(LAYOUT)/mce_bank/views.sdc,TT)
-	$(call layout_run,mce_bank,abstract,$(LAYOUT)/mce_bank/views.sdc,FF)
 
 # Grid-only IR drop of the top with the macro power estimates
 $(LAYOUT)/sculpin_mce/ir_estimate.log: $(LAYOUT)/sculpin_mce/2_grid.odb flow/ir_estimate.tcl $(LAYOUT_COMMON)
 	$(call layout_run,sculpin_mce,ir_estimate,$(LAYOUT_SDC_sculpin_mce))
 
-.PHONY: layout layout-mce_bank layout-sculpin_mce layout-check FORCE
+.PHONY: layout layout-mce_bank layout-sculpin_mce layout-check layout-place handoff flat-timing FORCE
 FORCE:
 
-layout-mce_bank: $(LAYOUT)/mce_bank/6_place.odb $(LAYOUT)/mce_bank/check.log doc/images/mce_bank_placed.png $(BANK_VIEWS)
-layout-sculpin_mce: $(LAYOUT)/sculpin_mce/6_place.odb $(LAYOUT)/sculpin_mce/check.log \
-  doc/images/sculpin_mce_placed.png $(LAYOUT)/sculpin_mce/ir_estimate.log
+# One target a stage and level
+STAGES = floorplan:1_floorplan.odb grid:2_grid.odb scan_swap:3_scan.odb global_place:4_gplace.odb \
+  scan_stitch:5_stitch.odb place:6_place.odb clock_tree:7_cts.odb global_route:8_groute.odb \
+  route:9_route.odb eco:10_eco.odb final:final.odb
+$(foreach level,mce_bank sculpin_mce,$(foreach stage,$(STAGES),\
+  $(eval .PHONY: $(level)-$(word 1,$(subst :, ,$(stage)))) \
+  $(eval $(level)-$(word 1,$(subst :, ,$(stage))): $(LAYOUT)/$(level)/$(word 2,$(subst :, ,$(stage))))))
+
+LAYOUT_LEVEL = $(LAYOUT)/$(1)/final.def $(LAYOUT)/$(1)/final.gds $(LAYOUT)/$(1)/check.log $(VIEWS_$(1)) \
+  doc/images/$(1)_placed.png
+layout-mce_bank: $(call LAYOUT_LEVEL,mce_bank)
+layout-sculpin_mce: $(call LAYOUT_LEVEL,sculpin_mce) $(LAYOUT)/sculpin_mce/ir_estimate.log
 layout: layout-mce_bank layout-sculpin_mce
+layout-place: $(LAYOUT)/mce_bank/6_place.odb $(LAYOUT)/sculpin_mce/6_place.odb
 layout-check: $(LAYOUT)/mce_bank/check.log $(LAYOUT)/sculpin_mce/check.log
+flat-timing: $(LAYOUT)/sculpin_mce/flat_timing.txt
+handoff: $(HANDOFF_mce_bank) $(HANDOFF_sculpin_mce)
 
 LAYOUT_ALL = layout
-LAYOUT_SIGNOFF ?= layout
+LAYOUT_SIGNOFF = $(foreach level,mce_bank sculpin_mce,$(LAYOUT)/$(level)/final.def $(LAYOUT)/$(level)/final.gds) \
+  $(VIEWS_mce_bank) $(foreach level,mce_bank sculpin_mce,build/synth/$(level)/netlist.v) flat-timing handoff
 CI_LAYOUT = $(LAYOUT)/mce_bank/6_place.odb
 CI_CHECKS = $(LAYOUT)/mce_bank/check.log
 EARLY_INPUT_mce_bank = $(LAYOUT)/mce_bank/6_place.def

@@ -2,8 +2,18 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 
-foreach lib $liberty_files {
-  read_liberty $lib
+# A stage that sets stage_corners times them side by side
+if {[info exists stage_corners]} {
+  define_corners {*}$stage_corners
+  foreach stage_corner $stage_corners {
+    foreach lib [corner_liberty $stage_corner] {
+      read_liberty -corner $stage_corner $lib
+    }
+  }
+} else {
+  foreach lib $liberty_files {
+    read_liberty $lib
+  }
 }
 read_db $results/$stage_in
 read_constraints $sdc_file

@@ -3,9 +3,12 @@
 set stage_in 5_stitch.odb
 source [file join [file dirname [info script]] open.tcl]
 
-# Buffer scan enable, the new chain nets and long wires
+# Give every switching port a buffer of its own, then buffer scan enable,
+# test mode, the new chain nets and long wires. Test mode and scan enable
+# stand under case analysis, which repair leaves alone unless told.
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # Legalize
 detailed_placement

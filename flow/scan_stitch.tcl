@@ -192,30 +192,36 @@ foreach segment_set $sets group_set $groups {
     set group [lindex $ranked_group 1]
     lassign [lindex $ranked_segment 1] index in_bterm exit_kind exit in_place exit_place
 
-    # Keep flops of one clock together, each clock walked from the input
+    # Keep flops of one clock together, each clock walked from the input.
+    # The core clock comes last, so that a segment enters its partition
+    # from the partition's own clock. The clock change then lies inside the
+    # top, behind a scan mux that the functional modes hold.
     set order {}
     lassign $in_place x y
-    foreach domain [lsort -unique [lmap flop $group {dict get $domain_of [lindex $flop 0]}]] {
+    set domains [lsort -unique [lmap flop $group {dict get $domain_of [lindex $flop 0]}]]
+    set domains [concat [lsearch -all -inline -not -exact $domains clk] [lsearch -all -inline -exact $domains clk]]
+    foreach domain $domains {
       set members [lmap flop $group {
         if {[dict get $domain_of [lindex $flop 0]] ne $domain} continue
         set flop
       }]
       set walked [walk $members $x $y]
+
+      # Move a synchronizer's first stage away from the end of each clock's
+      # run, where the chain leaves it for a lockup latch or the exit
+      set last [llength $walked]
+      while {$last > 1} {
+        incr last -1
+        set name [lindex $walked $last 0]
+        if {![first_stage [$block findInst $name] $domain]} {
+          break
+        }
+      }
+      if {$last != [llength $walked] - 1} {
+        set walked [concat [lreplace $walked $last $last] [list [lindex $walked $last]]]
+      }
       lassign [lindex $walked end] name x y
       lappend order {*}$walked
-    }
-
-    # Move a synchronizer's first stage away from the end
-    set last [llength $order]
-    while {$last > 1} {
-      incr last -1
-      set name [lindex $order $last 0]
-      if {![first_stage [$block findInst $name] [dict get $domain_of $name]]} {
-        break
-      }
-    }
-    if {$last != [llength $order] - 1} {
-      set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     }
 
     set data [$in_bterm getNet]

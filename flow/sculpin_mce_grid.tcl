@@ -12,14 +12,19 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps over everything, the partitions included
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# M7 straps over everything, the partitions included. They stand every
+# 2.7 um, because every 10.8 um the middle of the band, where the session
+# tables and the lane logic meet, dropped 2.3% on VDD and 2.6% on VSS
+# against the top's 2.0%. The deck allows M7 no wider than 0.64 um, and the
+# top routes on under a tenth of the M7 tracks that remain.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 
 # M8 and M9 mesh under the bumps, with M9 as the supply pins. These two
-# layers carry no signal, so the straps are wide and dense, and every 16 um
-# pad covers two straps of each supply.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+# layers carry no signal, so the straps are as wide and as close as the
+# rules allow, and every 16 um pad covers two or three straps of each
+# supply.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 # V6 and V8 arrays at the stock cut pitch break the deck's spacing rules
 add_pdn_connect -grid core -layers {M1 M2}

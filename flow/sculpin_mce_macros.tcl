@@ -23,6 +23,13 @@ proc size_of {name} {
   list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
+# Every macro stands on the 0.048 um grid of the M4 and M5 tracks, so
+# that its pins lie on tracks of the top
+set track 0.048
+proc on_track {value} {
+  expr {round($value / $::track) * $::track}
+}
+
 # Put the partitions in a row along the south edge, bank 0 at the west,
 # pins north against the band
 set banks [instances_of mce_bank]
@@ -33,7 +40,7 @@ lassign [size_of [lindex $banks 0]] bank_width bank_height
 set channel [expr {([[$block getDieArea] xMax] / double($dbu) - 4 * $bank_width) / 5}]
 set x $channel
 foreach name $banks {
-  place_macro -macro_name $name -location [list $x $core_bottom] -orientation R0 -exact
+  place_macro -macro_name $name -location [list [on_track $x] $core_bottom] -orientation R0 -exact
   set x [expr {$x + $bank_width + $channel}]
 }
 set band_bottom [expr {$core_bottom + $bank_height}]
@@ -48,11 +55,11 @@ if {[llength $descriptors] != 2} {
 }
 lassign [size_of [lindex $descriptors 0]] desc_width desc_height
 set desc_gap 20.0
-set desc_bottom [expr {round(($band_bottom + 8.0) / 0.27) * 0.27}]
-set desc_west [expr {$core_right - 2 * $desc_width - $desc_gap}]
+set desc_bottom [on_track [expr {$band_bottom + 8.0}]]
+set desc_west [on_track [expr {$core_right - 2 * $desc_width - $desc_gap}]]
 place_macro -macro_name [lindex $descriptors 0] -location [list $desc_west $desc_bottom] -orientation MY -exact
 place_macro -macro_name [lindex $descriptors 1] \
-  -location [list [expr {$core_right - $desc_width}] $desc_bottom] -orientation R0 -exact
+  -location [list [expr {floor(($core_right - $desc_width) / $track) * $track}] $desc_bottom] -orientation R0 -exact
 
 # Stack the four session tables in one column at the middle of the band,
 # just west of the lane pins' midpoint, with pins east toward admission
@@ -63,8 +70,8 @@ if {[llength $sessions] != 4} {
 lassign [size_of [lindex $sessions 0]] session_width session_height
 set middle [expr {round([[$block getDieArea] xMax] / 2.0 / $dbu / 0.054) * 0.054}]
 set x [expr {$middle - $session_width}]
-set pitch [expr {$session_height + 5.4}]
-set y [expr {round(($band_middle + 1.5 * $pitch - $session_height / 2) / 0.27) * 0.27}]
+set pitch [on_track [expr {$session_height + 5.4}]]
+set y [on_track [expr {$band_middle + 1.5 * $pitch - $session_height / 2}]]
 foreach name $sessions {
   place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
   set y [expr {$y - $pitch}]

@@ -4,3 +4,20 @@ first-synthesis,sculpin_mce,synthesis,-35,,,,,5154.1,26534,layout estimate with 
 crossings-trial,sculpin_mce,placement,,,,,,,,crossing check alone; partition slow view stood in for its other corners
 first-placement,mce_bank,placement,57.9,0,-6.7,0,,,,ideal clocks and placement wires; hold not yet repaired; overflow from a trial global route
 first-placement,sculpin_mce,placement,72.3,0,-6.4,0,,,,ideal clocks and placement wires; hold not yet repaired; overflow from a trial global route
+memory-clock-pins,mce_bank,clock tree,26.1,0,9.8,,,1440.6,9026,memories on the nearest leaf; 667 hold buffers; placement wires
+memory-clock-pins,mce_bank,clock tree,29.4,0,9.8,,,1430.4,8891,one BUFx6f a memory; 527 hold buffers; placement wires
+memory-clock-pins,mce_bank,clock tree,39.4,0,10.1,,,1422.7,8750,one BUFx12f a clock pin; 391 hold buffers; placement wires
+macro-pin-access,mce_bank,routing,,,,0,232,,,register files on the track grid; no extraction
+macro-pin-access,mce_bank,routing,,,,0,130,,,M4 closed over the pin strip; no extraction
+macro-pin-access,mce_bank,routing,72.8,0,-3.4,0,0,1431.4,8836,M4 strip and M5 over the pins closed; extracted
+first-route,sculpin_mce,routing,22.4,0,10.2,0,0,4756.6,37849,design repair after global route added 5067 buffers
+register-clock-shift,sculpin_mce,final,45.1,0,-62.5,0,0,4383.4,33146,flat timing of both levels; hold in shift at FF
+register-clock-shift,sculpin_mce,final,45.2,0,7.0,0,0,4382.7,33240,flat timing; reg_clk tree delayed by 7 buffers
+first-route,mce_bank,final,63.0,0,9.2,0,0,1440.7,8992,flow timing with extracted parasitics
+first-route,sculpin_mce,final,88.4,0,10.4,0,0,4378.3,33233,flow timing; partitions by their routed views; flat 63.0 and 8.3
+first-signoff,mce_bank,sign-off,58.1,0,6.4,0,0,1432.6,8838,run 1; sign-off figures; bench could not build; ports unbuffered
+first-signoff,mce_bank,sign-off,43.9,0,11.0,0,0,1442.0,9000,run 2; IR drop 0.80% against 0.4%
+first-signoff,mce_bank,sign-off,67.2,0,9.1,0,0,1440.7,8992,run 3; M5 and M6 straps at 2.7 um; IR drop 0.27%
+first-signoff,sculpin_mce,sign-off,94.1,0,8.0,0,0,4378.3,33233,run 1; partitions by their views; IR drop 2.30% and 2.56% against 2.0%
+first-signoff,mce_bank,sign-off,67.2,0,9.1,0,0,1440.7,8992,run 4; same DEF as run 3; recorded
+first-signoff,sculpin_mce,sign-off,-75.5,-130.4,4.0,0,101,4379.1,33293,run 2; scan_out budget of 0 ps; M7 straps too wide; IR drop VSS 2.40%

@@ -1,0 +1,115 @@
+# Timing ECO on the routed database
+
+set stage_in 9_route.odb
+set stage_corners {SS FF}
+source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/report.tcl
+
+read_spef $results/9_route.spef
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# Count the setup, hold, slew, load and fanout violations left
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set limit_faults [regexp -all -line {\(VIOLATED\)} $limits]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, load or fanout violations" \
+  [expr {$setup * 1e12}] [expr {$hold * 1e12}] $limit_faults]
+if {$limit_faults} {
+  puts $limits
+}
+
+# Leave the routed database as it stands when nothing fails. Hold keeps
+# 5 ps in hand, because flat timing across the levels reads a few ps worse.
+set hold_margin 5.0
+if {$setup >= 0 && $hold * 1e12 >= $hold_margin && !$limit_faults} {
+  puts "eco: nothing to repair"
+  write_db $results/10_eco.odb
+  file copy -force $results/9_route.spef $results/10_eco.spef
+} else {
+  # Lock the placed cells while the repair runs, and afterwards keep those
+  # locked that it did not add or resize, so that legalizing moves only
+  # the new ones. Macros keep their own status.
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+
+  global_route -start_incremental
+  if {$limit_faults} {
+    repair_design -case_ports
+  }
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Repair can remove buffers, so the locked cells are found again by name
+  set kept {}
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    } else {
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take the wires off every net whose pins were added, resized or moved,
+  # so that the router joins them again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental
+
+  set top_layer [expr {$design eq "mce_bank" ? "M5" : "M7"}]
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer $top_layer \
+    -output_drc $results/eco_drc.rpt \
+    -verbose 1
+  puts "eco: [route_markers $results/eco_drc.rpt] violations after detailed route"
+  filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+  global_connect
+  check_placement
+
+  write_db $results/10_eco.odb
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/10_eco.spef
+  read_spef $results/10_eco.spef
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  puts "eco: [regexp -all -line {\(VIOLATED\)} $limits] slew, load or fanout violations left"
+}
+report_stage eco
