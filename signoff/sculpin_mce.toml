@@ -93,9 +93,85 @@ scheme = "synchroniser"
 from = ["u_tap.mbist_request", "u_mbist.mbist_done", "u_mbist.mbist_fail"]
 reason = "the request enters clk and the result enters tck through mce_sync; the fail bits are settled before done rises"
 
+# Scan hops into the partitions
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+modes = ["func", "capture", "mbist"]
+reason = "a chain leaves a reg_clk top segment through its lockup latch into a partition's scan_in; the partition's scan flops take that pin only with scan_en high, which these modes hold at 0, and shift times the hop as one tester clock"
+
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the layout puts at every partition entry and clock change of a scan chain"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched by placement; the RTL ties scan_out low"
+reason = "scan flops are swapped after the floorplan and stitched by placement; the RTL ties scan_out low and feeds each partition's segments straight from scan_in, where the layout puts a top segment and a lockup latch in front of them, so those partition pins are held as scan_en is"
+
+# Bumps
+# Each pad of the 50 um checkerboard is fed as four points on each M9 strap of its
+# own net under it, as the top's grid places those straps.
+[power]
+sources.VDD = [
+  ["M9", 29.080, 14.200], ["M9", 29.080, 18.200], ["M9", 29.080, 22.200], ["M9", 29.080, 26.200],
+  ["M9", 23.080, 14.200], ["M9", 23.080, 18.200], ["M9", 23.080, 22.200], ["M9", 23.080, 26.200],
+  ["M9", 29.080, 114.200], ["M9", 29.080, 118.200], ["M9", 29.080, 122.200], ["M9", 29.080, 126.200],
+  ["M9", 23.080, 114.200], ["M9", 23.080, 118.200], ["M9", 23.080, 122.200], ["M9", 23.080, 126.200],
+  ["M9", 83.080, 64.200], ["M9", 83.080, 68.200], ["M9", 83.080, 72.200], ["M9", 83.080, 76.200],
+  ["M9", 77.080, 64.200], ["M9", 77.080, 68.200], ["M9", 77.080, 72.200], ["M9", 77.080, 76.200],
+  ["M9", 71.080, 64.200], ["M9", 71.080, 68.200], ["M9", 71.080, 72.200], ["M9", 71.080, 76.200],
+  ["M9", 131.080, 14.200], ["M9", 131.080, 18.200], ["M9", 131.080, 22.200], ["M9", 131.080, 26.200],
+  ["M9", 125.080, 14.200], ["M9", 125.080, 18.200], ["M9", 125.080, 22.200], ["M9", 125.080, 26.200],
+  ["M9", 119.080, 14.200], ["M9", 119.080, 18.200], ["M9", 119.080, 22.200], ["M9", 119.080, 26.200],
+  ["M9", 131.080, 114.200], ["M9", 131.080, 118.200], ["M9", 131.080, 122.200], ["M9", 131.080, 126.200],
+  ["M9", 125.080, 114.200], ["M9", 125.080, 118.200], ["M9", 125.080, 122.200], ["M9", 125.080, 126.200],
+  ["M9", 119.080, 114.200], ["M9", 119.080, 118.200], ["M9", 119.080, 122.200], ["M9", 119.080, 126.200],
+  ["M9", 179.080, 64.200], ["M9", 179.080, 68.200], ["M9", 179.080, 72.200], ["M9", 179.080, 76.200],
+  ["M9", 173.080, 64.200], ["M9", 173.080, 68.200], ["M9", 173.080, 72.200], ["M9", 173.080, 76.200],
+  ["M9", 233.080, 14.200], ["M9", 233.080, 18.200], ["M9", 233.080, 22.200], ["M9", 233.080, 26.200],
+  ["M9", 227.080, 14.200], ["M9", 227.080, 18.200], ["M9", 227.080, 22.200], ["M9", 227.080, 26.200],
+  ["M9", 221.080, 14.200], ["M9", 221.080, 18.200], ["M9", 221.080, 22.200], ["M9", 221.080, 26.200],
+  ["M9", 233.080, 114.200], ["M9", 233.080, 118.200], ["M9", 233.080, 122.200], ["M9", 233.080, 126.200],
+  ["M9", 227.080, 114.200], ["M9", 227.080, 118.200], ["M9", 227.080, 122.200], ["M9", 227.080, 126.200],
+  ["M9", 221.080, 114.200], ["M9", 221.080, 118.200], ["M9", 221.080, 122.200], ["M9", 221.080, 126.200],
+  ["M9", 281.080, 64.200], ["M9", 281.080, 68.200], ["M9", 281.080, 72.200], ["M9", 281.080, 76.200],
+  ["M9", 275.080, 64.200], ["M9", 275.080, 68.200], ["M9", 275.080, 72.200], ["M9", 275.080, 76.200],
+  ["M9", 269.080, 64.200], ["M9", 269.080, 68.200], ["M9", 269.080, 72.200], ["M9", 269.080, 76.200],
+  ["M9", 329.080, 14.200], ["M9", 329.080, 18.200], ["M9", 329.080, 22.200], ["M9", 329.080, 26.200],
+  ["M9", 323.080, 14.200], ["M9", 323.080, 18.200], ["M9", 323.080, 22.200], ["M9", 323.080, 26.200],
+  ["M9", 329.080, 114.200], ["M9", 329.080, 118.200], ["M9", 329.080, 122.200], ["M9", 329.080, 126.200],
+  ["M9", 323.080, 114.200], ["M9", 323.080, 118.200], ["M9", 323.080, 122.200], ["M9", 323.080, 126.200],
+]
+sources.VSS = [
+  ["M9", 32.080, 64.200], ["M9", 32.080, 68.200], ["M9", 32.080, 72.200], ["M9", 32.080, 76.200],
+  ["M9", 26.080, 64.200], ["M9", 26.080, 68.200], ["M9", 26.080, 72.200], ["M9", 26.080, 76.200],
+  ["M9", 20.080, 64.200], ["M9", 20.080, 68.200], ["M9", 20.080, 72.200], ["M9", 20.080, 76.200],
+  ["M9", 80.080, 14.200], ["M9", 80.080, 18.200], ["M9", 80.080, 22.200], ["M9", 80.080, 26.200],
+  ["M9", 74.080, 14.200], ["M9", 74.080, 18.200], ["M9", 74.080, 22.200], ["M9", 74.080, 26.200],
+  ["M9", 68.080, 14.200], ["M9", 68.080, 18.200], ["M9", 68.080, 22.200], ["M9", 68.080, 26.200],
+  ["M9", 80.080, 114.200], ["M9", 80.080, 118.200], ["M9", 80.080, 122.200], ["M9", 80.080, 126.200],
+  ["M9", 74.080, 114.200], ["M9", 74.080, 118.200], ["M9", 74.080, 122.200], ["M9", 74.080, 126.200],
+  ["M9", 68.080, 114.200], ["M9", 68.080, 118.200], ["M9", 68.080, 122.200], ["M9", 68.080, 126.200],
+  ["M9", 128.080, 64.200], ["M9", 128.080, 68.200], ["M9", 128.080, 72.200], ["M9", 128.080, 76.200],
+  ["M9", 122.080, 64.200], ["M9", 122.080, 68.200], ["M9", 122.080, 72.200], ["M9", 122.080, 76.200],
+  ["M9", 182.080, 14.200], ["M9", 182.080, 18.200], ["M9", 182.080, 22.200], ["M9", 182.080, 26.200],
+  ["M9", 176.080, 14.200], ["M9", 176.080, 18.200], ["M9", 176.080, 22.200], ["M9", 176.080, 26.200],
+  ["M9", 170.080, 14.200], ["M9", 170.080, 18.200], ["M9", 170.080, 22.200], ["M9", 170.080, 26.200],
+  ["M9", 182.080, 114.200], ["M9", 182.080, 118.200], ["M9", 182.080, 122.200], ["M9", 182.080, 126.200],
+  ["M9", 176.080, 114.200], ["M9", 176.080, 118.200], ["M9", 176.080, 122.200], ["M9", 176.080, 126.200],
+  ["M9", 170.080, 114.200], ["M9", 170.080, 118.200], ["M9", 170.080, 122.200], ["M9", 170.080, 126.200],
+  ["M9", 230.080, 64.200], ["M9", 230.080, 68.200], ["M9", 230.080, 72.200], ["M9", 230.080, 76.200],
+  ["M9", 224.080, 64.200], ["M9", 224.080, 68.200], ["M9", 224.080, 72.200], ["M9", 224.080, 76.200],
+  ["M9", 218.080, 64.200], ["M9", 218.080, 68.200], ["M9", 218.080, 72.200], ["M9", 218.080, 76.200],
+  ["M9", 278.080, 14.200], ["M9", 278.080, 18.200], ["M9", 278.080, 22.200], ["M9", 278.080, 26.200],
+  ["M9", 272.080, 14.200], ["M9", 272.080, 18.200], ["M9", 272.080, 22.200], ["M9", 272.080, 26.200],
+  ["M9", 278.080, 114.200], ["M9", 278.080, 118.200], ["M9", 278.080, 122.200], ["M9", 278.080, 126.200],
+  ["M9", 272.080, 114.200], ["M9", 272.080, 118.200], ["M9", 272.080, 122.200], ["M9", 272.080, 126.200],
+  ["M9", 332.080, 64.200], ["M9", 332.080, 68.200], ["M9", 332.080, 72.200], ["M9", 332.080, 76.200],
+  ["M9", 326.080, 64.200], ["M9", 326.080, 68.200], ["M9", 326.080, 72.200], ["M9", 326.080, 76.200],
+  ["M9", 320.080, 64.200], ["M9", 320.080, 68.200], ["M9", 320.080, 72.200], ["M9", 320.080, 76.200],
+]
