@@ -41,6 +41,7 @@ build/signoff-%.early.log: $$(EARLY_INPUT_$$*) signoff/%.toml $$(wildcard constr
 
 # Full sign-off, partition first
 signoff: $(LAYOUT_SIGNOFF)
+	$(MAKE) sim-netlist checks flat-timing
 	signoff run signoff/mce_bank.toml 2>&1 | tee build/signoff-mce_bank.log
 	signoff run signoff/sculpin_mce.toml 2>&1 | tee build/signoff-sculpin_mce.log
 

@@ -3,13 +3,12 @@
 SIM_BUILD ?= build/sim
 CHECK_BUILD ?= build/checks
 
-# Netlists, chain map and databases under test. Point these at the final
-# views once the layout writes them.
-SIM_NETLIST_sculpin_mce ?= build/layout/sculpin_mce/6_place.v
-SIM_NETLIST_mce_bank ?= build/layout/mce_bank/6_place.v
+# Netlists, chain map and databases under test: the routed ones
+SIM_NETLIST_sculpin_mce ?= build/layout/sculpin_mce/final.v
+SIM_NETLIST_mce_bank ?= build/layout/mce_bank/final.v
 SIM_CHAINS ?= build/layout/sculpin_mce/scan_chains.txt
-CHECK_DB_mce_bank ?= build/layout/mce_bank/6_place.odb
-CHECK_DB_sculpin_mce ?= build/layout/sculpin_mce/6_place.odb
+CHECK_DB_mce_bank ?= build/layout/mce_bank/final.odb
+CHECK_DB_sculpin_mce ?= build/layout/sculpin_mce/final.odb
 
 SIM_MODELS = rtl/models/fakeram7_64x28.v rtl/models/fakeram_256x64.v rtl/models/fakeregfile_128x64.v
 SIM_NETLISTS = $(SIM_NETLIST_mce_bank) $(SIM_NETLIST_sculpin_mce)
