@@ -51,8 +51,8 @@ model:
 
 # Checks of every landing
 ci: tools-present
-	@echo "ci: design, bench and mutants"
-	signoff run signoff/sculpin_mce.toml --only lock,design,bench,mutants --out build/signoff-sculpin_mce.ci
+	@echo "ci: design, bench, coverage and mutants"
+	signoff run signoff/sculpin_mce.toml --only lock,design,bench,coverage,mutants --out build/signoff-sculpin_mce.ci
 	@echo "ci: synthesis"
 	$(MAKE) synth
 	@echo "ci: partition through global placement"
