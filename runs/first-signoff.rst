@@ -242,3 +242,25 @@ instead, as ``scan_en`` is, since they only matter in shift. ``sdc`` asks for a
 ``[[timing.port]]`` entry that gives ``scan_out`` its zero budget in func,
 capture and mbist, which is the specification's to give. ``levels`` failed
 because the partition's own run fails (mutants and unread inputs).
+
+Top, run 3
+----------
+
+The third run judged the layout with three rows of bumps, M7 at 0.544 um
+every 2.7 um, the stitch rule applied at the end of every clock's run and the
+repaired ``scan_out`` paths. Every timing, layout, power and deck check
+passed, with setup +49.5 ps, hold +5.8 ps, clock skew 38.7 ps, port skew
+8.9 ps and 164.2 mW on the workload. It failed on two items:
+
+.. code-block:: text
+
+   PASS  ir      drop/VDD: 1.6607 % (at most 2), 11.6 mV at g_lane[1].u_session.u_table.u_macro
+                 drop/VSS: 1.605 % (at most 2), 11.2 mV at g_lane[3].u_session.u_table.u_macro
+   FAIL  sdc     output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 29 more: no
+                 [[timing.port]] gives output_ns (the SDC has [0, 0] ns against the mean clock arrival at SS)
+   FAIL  levels  mce_bank: build/signoff-mce_bank/report.json says FAIL
+
+The zero budget of ``scan_out`` outside shift is now stated by a
+``[[timing.port]]`` entry in the top's configuration. ``levels`` waits for a
+passing run of the partition, whose last run failed on its unread inputs
+before they were listed. Neither has been run again yet.

@@ -21,16 +21,16 @@ sculpin_mce,bench_fill_latency_cycles,4
 sculpin_mce,bench_lane_cells_per_cycle,4
 sculpin_mce,bench_release_latency_cycles,7
 sculpin_mce,bench_slot_fill_pct,100
-sculpin_mce,cell_area_um2,4379.09
+sculpin_mce,cell_area_um2,4402.93
 sculpin_mce,core_area_um2,21851.3
 sculpin_mce,die_area_um2,49280.4
 sculpin_mce,excepted_endpoints,10890
 sculpin_mce,exceptions,51
-sculpin_mce,hold_slack_ns,0.004015
+sculpin_mce,hold_slack_ns,0.00584
 sculpin_mce,max_delays_ns,35.111
 sculpin_mce,period_ns,1.111
-sculpin_mce,power_mw,164.162
-sculpin_mce,setup_slack_ns,-0.075546
+sculpin_mce,power_mw,164.175
+sculpin_mce,setup_slack_ns,0.049477
 sculpin_mce,synth_cells,26986
 sculpin_mce,timed_endpoints,37084
-sculpin_mce,wire_length_um,265605
+sculpin_mce,wire_length_um,264081

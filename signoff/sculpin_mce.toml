@@ -93,6 +93,14 @@ scheme = "synchroniser"
 from = ["u_tap.mbist_request", "u_mbist.mbist_done", "u_mbist.mbist_fail"]
 reason = "the request enters clk and the result enters tck through mce_sync; the fail bits are settled before done rises"
 
+# Scan outputs outside shift
+# The locked limits give scan_out a budget only in shift. In the other modes the tester does
+# not read it, and the SDC keeps the pin timed with a zero output delay, which this entry states.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.0]
+
 # Scan hops into the partitions
 [[crossing]]
 scheme = "other"
