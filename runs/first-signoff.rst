@@ -264,3 +264,17 @@ The zero budget of ``scan_out`` outside shift is now stated by a
 ``[[timing.port]]`` entry in the top's configuration. ``levels`` waits for a
 passing run of the partition, whose last run failed on its unread inputs
 before they were listed. Neither has been run again yet.
+
+Partition, run 5
+----------------
+
+A whole run with ``--record`` on the same layout passed every check of the
+partition. It failed only because the pending row for ``structure`` still
+stood after the unread inputs had been listed:
+
+.. code-block:: text
+
+   FAIL  structure    pending/*: nothing fails under the pending row mce_bank:structure: remove the row
+
+The row is removed. The run was not repeated, so the top's ``levels`` check
+still reads a failing partition report.
