@@ -1,9 +1,10 @@
 First full sign-off
 ===================
 
-The routed partition went through three whole sign-off runs, each with
+The routed partition went through six whole sign-off runs, each with
 ``signoff run signoff/mce_bank.toml --out build/signoff-mce_bank`` on eight
-cores, and the top through one. Each took 9 to 13 minutes for the partition.
+cores, of 9 to 13 minutes each, and the top through five of 31 to 39
+minutes, one of them stopped early.
 
 Partition, run 1
 ----------------
@@ -276,5 +277,51 @@ stood after the unread inputs had been listed:
 
    FAIL  structure    pending/*: nothing fails under the pending row mce_bank:structure: remove the row
 
-The row is removed. The run was not repeated, so the top's ``levels`` check
-still reads a failing partition report.
+The row is removed.
+
+Partition, run 6
+----------------
+
+The same layout, without ``--record``, so that the figures were held to the
+recorded ones:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mce_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The partition is signed off on this GDS, in 12 minutes on eight cores.
+
+Top, runs 4 and 5
+-----------------
+
+Run 4, on the same layout as run 3, failed on the entry for scan hops into
+the partitions that had been added after run 2:
+
+.. code-block:: text
+
+   FAIL  crossings    13 of 14 items passed, 256 s
+        fail other/scan_lockup_*: scan_lockup_*: matches no crossing that an earlier entry has not taken
+
+Since the stitch puts the core clock last in every segment, no chain enters
+a partition from ``reg_clk``, and the entry names nothing. It was taken out
+and run 4 stopped. Run 5, again on the same layout and with partition run 6
+passing, read:
+
+.. code-block:: text
+
+   PASS  crossings    13 of 13 items passed, 331 s
+   OPEN  sdc          37 of 40 items passed, 1469 s
+        fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 29 more: [0, 0] ns
+        against the mean clock arrival at SS (max above 0) [open: ...]
+   FAIL  levels       1 of 2 items passed, 0 s
+        fail pending/*: nothing fails under the pending row sculpin_mce:levels: remove the row
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL sculpin_mce (not signed off): 28 passed; failed: levels; open: sdc
+
+Every check of the top passes but two that the layout does not decide. The
+partition's level check passes, and only its stale pending row fails. The
+``scan_out`` entry states a zero budget that the check still reads as a
+maximum delay of 0, which the specification has to settle. Figures are those
+of run 3. Run 5 took 39 minutes on eight cores.
+

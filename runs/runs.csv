@@ -24,3 +24,5 @@ first-signoff,sculpin_mce,sign-off,-75.5,-130.4,4.0,0,101,4379.1,33293,run 2; sc
 first-signoff,sculpin_mce,sign-off,49.5,0,5.8,0,0,4402.9,33545,run 3; IR drop 1.66% and 1.61%; fails sdc (scan_out entry) and levels
 first-signoff,sculpin_mce,final,42.5,0,10.6,0,0,4402.9,33545,flow; 3 bump rows; M7 at 2.7 um; M8 and M9 at 6 um; flat 42.5 and 1.6
 first-signoff,mce_bank,sign-off,67.2,0,9.1,0,0,1440.7,8992,run 5; same DEF; every check passes but a stale pending row
+first-signoff,mce_bank,sign-off,67.2,0,9.1,0,0,1440.7,8992,run 6; same DEF; SIGNOFF PASS
+first-signoff,sculpin_mce,sign-off,49.5,0,5.8,0,0,4402.9,33545,run 5; same DEF as run 3; fails a stale pending row; sdc open

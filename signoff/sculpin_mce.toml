@@ -101,13 +101,6 @@ name = ["scan_out*"]
 modes = ["func", "capture", "mbist"]
 output_ns = [0.0, 0.0]
 
-# Scan hops into the partitions
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-modes = ["func", "capture", "mbist"]
-reason = "a chain leaves a reg_clk top segment through its lockup latch into a partition's scan_in; the partition's scan flops take that pin only with scan_en high, which these modes hold at 0, and shift times the hop as one tester clock"
-
 # Scan
 [[allow]]
 what = "latch"
