@@ -333,6 +333,60 @@ if {$design eq "sculpin_mce"} {
   }
   verdict channels [expr {$widest <= 12.0005 && $plain == 0 && [llength $spans] == 4}] \
     "widths $channels um, $plain cells in them"
+
+  # Check the band's east-end stack: each descriptor macro in the band, an
+  # 8 um corridor over the partition below it, and room for 14 rows of
+  # 0.27 um between it and the core's top
+  set corridor 8.0
+  set rows_above 14
+  set bad {}
+  set descriptors 0
+  set core_top [um [$core yMax]]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    incr descriptors
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[um [$box yMin]] < $row_top || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend bad "$name outside the band"
+    }
+    foreach span $spans {
+      lassign $span west east partition
+      if {[um [$box xMin]] < $east && [um [$box xMax]] > $west} {
+        set gap [expr {[um [$box yMin]] - [um [[[$block findInst $partition] getBBox] yMax]]}]
+        if {$gap < $corridor - 0.0005} {
+          lappend bad [format "%s %.3f um over %s" $name $gap $partition]
+        }
+      }
+    }
+    set rows [expr {int(([$core yMax] - [$box yMax]) / (0.27 * $dbu) + 1e-6)}]
+    if {$rows < $rows_above} {
+      lappend bad "$name has $rows rows above it"
+    }
+  }
+  verdict band_stack [expr {$descriptors == 2 && ![llength $bad]}] \
+    "$descriptors descriptor macros, corridor $corridor um and $rows_above rows wanted [lrange $bad 0 3]"
+
+  # Check that no pin stands beside a partition: west and east pins above
+  # the partition row, south pins in a channel
+  set bad {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set box [$bterm getBBox]
+    lassign [pin_place $bterm] side x
+    if {$side in {west east} && [um [$box yMin]] < $row_top} {
+      lappend bad [format "%s %s at %.3f" [$bterm getName] $side [um [$box yMin]]]
+    }
+    if {$side eq "south"} {
+      foreach span $spans {
+        lassign $span west east
+        if {[um [$box xMax]] > $west && [um [$box xMin]] < $east} {
+          lappend bad [format "%s south at %.3f" [$bterm getName] $x]
+        }
+      }
+    }
+  }
+  verdict pins_clear_of_partitions [expr {![llength $bad]}] "[llength $bad] beside a partition [lrange $bad 0 4]"
 }
 
 # Trace a chain from a net to the next element: a scan input, a lockup

@@ -167,6 +167,29 @@ endef
 
 $(foreach level,mce_bank sculpin_mce,$(eval $(call layout_level,$(level))))
 
+# Bad top floorplans that the floorplan check must reject, each made from
+# the placed top: case script, the verdict that must fail
+FLOORPLAN_CASES = desc_in_partition_row:band_stack pin_beside_partition:pins_clear_of_partitions
+
+define floorplan_case
+$(LAYOUT)/cases/$(1).log: tests/cases/$(1).tcl $(LAYOUT)/sculpin_mce/6_place.odb $(LAYOUT)/sculpin_mce/check.log
+	@echo "layout: floorplan check on the bad input $(1), which it must reject"
+	@mkdir -p $$(@D)
+	@CASE_INPUT=$(LAYOUT)/sculpin_mce/6_place.odb CASE_OUTPUT=$$(@D)/$(1).odb \
+	  $(PNR) -exit $$< > $$(@D)/$(1)_input.log 2>&1 || { cat $$(@D)/$(1)_input.log; exit 1; }
+	@grep '^case:' $$(@D)/$(1)_input.log
+	@if DESIGN=sculpin_mce RESULTS=$(LAYOUT)/sculpin_mce SDC=$(LAYOUT_SDC_sculpin_mce) CHECK_INPUT=$$(@D)/$(1).odb \
+	    $(PNR) -exit -threads $(PNR_THREADS) -log $$@.part flow/check_floorplan.tcl > /dev/null 2>&1; then \
+	  grep '^check' $$@.part; echo "layout: the floorplan check passed the bad input $(1)"; exit 1; fi
+	@grep -q '^check $(2) *FAIL' $$@.part || { grep '^check' $$@.part; \
+	  echo "layout: the floorplan check rejected $(1) without a $(2) failure"; exit 1; }
+	@grep '^check $(2)' $$@.part
+	@mv $$@.part $$@
+
+endef
+$(foreach case,$(FLOORPLAN_CASES),$(eval $(call floorplan_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))))))
+FLOORPLAN_CASE_LOGS = $(foreach case,$(FLOORPLAN_CASES),$(LAYOUT)/cases/$(word 1,$(subst :, ,$(case))).log)
+
 # Grid-only IR drop of the top with the macro power estimates
 $(LAYOUT)/sculpin_mce/ir_estimate.log: $(LAYOUT)/sculpin_mce/2_grid.odb flow/ir_estimate.tcl $(LAYOUT_COMMON)
 	$(call layout_run,sculpin_mce,ir_estimate,$(LAYOUT_SDC_sculpin_mce))
@@ -396,7 +419,7 @@ $(HANDOFF)/checks.txt: $(HANDOFF)/sculpin_mce/scan_chains.txt $(HANDOFF)/sculpin
 HANDOFF_REPORTS = $(HANDOFF)/sculpin_mce/scan_chains.txt $(HANDOFF)/sculpin_mce/tap_instructions.txt \
   $(HANDOFF)/sculpin_mce/abstract_vs_flat.txt $(HANDOFF)/sdc_comparison.txt $(LEF_TRIAL_REPORT) $(HANDOFF)/checks.txt
 
-.PHONY: layout layout-mce_bank layout-sculpin_mce layout-check layout-place handoff flat-timing FORCE
+.PHONY: layout layout-mce_bank layout-sculpin_mce layout-check floorplan-cases layout-place handoff flat-timing FORCE
 FORCE:
 
 # One target a stage and level
@@ -414,6 +437,7 @@ layout-sculpin_mce: $(call LAYOUT_LEVEL,sculpin_mce) $(LAYOUT)/sculpin_mce/ir_es
 layout: layout-mce_bank layout-sculpin_mce
 layout-place: $(LAYOUT)/mce_bank/6_place.odb $(LAYOUT)/sculpin_mce/6_place.odb
 layout-check: $(LAYOUT)/mce_bank/check.log $(LAYOUT)/sculpin_mce/check.log
+floorplan-cases: $(FLOORPLAN_CASE_LOGS)
 flat-timing: $(LAYOUT)/sculpin_mce/flat_timing.txt
 handoff: $(HANDOFF_mce_bank) $(HANDOFF_sculpin_mce) $(HANDOFF_REPORTS)
 	@cat $(HANDOFF)/checks.txt
@@ -425,6 +449,6 @@ LAYOUT_ALL = layout
 LAYOUT_SIGNOFF = $(foreach level,mce_bank sculpin_mce,$(LAYOUT)/$(level)/final.def $(LAYOUT)/$(level)/final.gds) \
   $(VIEWS_mce_bank) $(foreach level,mce_bank sculpin_mce,build/synth/$(level)/netlist.v) flat-timing handoff
 CI_LAYOUT = $(LAYOUT)/mce_bank/6_place.odb
-CI_CHECKS = $(LAYOUT)/mce_bank/check.log
+CI_CHECKS = $(LAYOUT)/mce_bank/check.log $(LAYOUT)/sculpin_mce/check.log $(FLOORPLAN_CASE_LOGS)
 EARLY_INPUT_mce_bank = $(LAYOUT)/mce_bank/6_place.def
 EQUIV_NETLIST_mce_bank = $(LAYOUT)/mce_bank/6_place.v

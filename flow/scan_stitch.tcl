@@ -217,7 +217,7 @@ foreach segment_set $sets group_set $groups {
           break
         }
       }
-      if {$last != [llength $walked] - 1} {
+      if {$last < [llength $walked] - 1} {
         set walked [concat [lreplace $walked $last $last] [list [lindex $walked $last]]]
       }
       lassign [lindex $walked end] name x y

@@ -31,14 +31,13 @@ proc on_track {value} {
 }
 
 # Put the partitions in a row along the south edge, bank 0 at the west,
-# pins north against the band
+# pins north against the band, with the outline's edge margins and channels
 set banks [instances_of mce_bank]
 if {[llength $banks] != 4} {
   error "expected four partitions, found [llength $banks]"
 }
 lassign [size_of [lindex $banks 0]] bank_width bank_height
-set channel [expr {([[$block getDieArea] xMax] / double($dbu) - 4 * $bank_width) / 5}]
-set x $channel
+set x $edge_margin
 foreach name $banks {
   place_macro -macro_name $name -location [list [on_track $x] $core_bottom] -orientation R0 -exact
   set x [expr {$x + $bank_width + $channel}]
@@ -46,20 +45,22 @@ foreach name $banks {
 set band_bottom [expr {$core_bottom + $bank_height}]
 set band_middle [expr {($band_bottom + $core_top) / 2}]
 
-# Stand the descriptor macros at the east end as a facing pair, with the
-# staging and prefetch between and above them. They sit 8 um above the
-# partition row to leave room for the wires into the last partition.
+# Stand the descriptor macros at the east end as a facing pair above the
+# outline's corridor, with the staging and prefetch between them
 set descriptors [instances_of fakeram_256x64]
 if {[llength $descriptors] != 2} {
   error "expected two descriptor macros, found [llength $descriptors]"
 }
 lassign [size_of [lindex $descriptors 0]] desc_width desc_height
 set desc_gap 20.0
-set desc_bottom [on_track [expr {$band_bottom + 8.0}]]
-set desc_west [on_track [expr {$core_right - 2 * $desc_width - $desc_gap}]]
+set desc_bottom [expr {ceil(($band_bottom + $corridor) / $track - 1e-6) * $track}]
+set desc_east [expr {floor(($core_right - $desc_width) / $track) * $track}]
+set desc_west [on_track [expr {$desc_east - $desc_width - $desc_gap}]]
 place_macro -macro_name [lindex $descriptors 0] -location [list $desc_west $desc_bottom] -orientation MY -exact
-place_macro -macro_name [lindex $descriptors 1] \
-  -location [list [expr {floor(($core_right - $desc_width) / $track) * $track}] $desc_bottom] -orientation R0 -exact
+place_macro -macro_name [lindex $descriptors 1] -location [list $desc_east $desc_bottom] -orientation R0 -exact
+if {$desc_bottom + $desc_height > $core_top - $rows_above * $row_height} {
+  error "descriptor macros leave fewer than $rows_above rows above them"
+}
 
 # Stack the four session tables in one column at the middle of the band,
 # just west of the lane pins' midpoint, with pins east toward admission

@@ -72,12 +72,26 @@ for {set n 0} {$n < 4} {incr n} {
   puts [format "pins: bank %d from %.3f to %.3f um" $n $west $east]
 }
 
-# Register port, test access port and resets west, scan and test east
-set_io_pin_constraint -pin_names [get_ports {reg_* tck tms tdi tdo trst_n rst_n}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region right:*
+# Put the register port, test access port and resets west, and scan and
+# test east, on the band's part of each edge, clear of the partitions
+set band_bottom [expr {[[[$block findInst u_bank0] getBBox] yMax] / double($dbu) + 1.0}]
+set band_top [expr {$die_height - 1.0}]
+set_io_pin_constraint -pin_names [get_ports {reg_* tck tms tdi tdo trst_n rst_n}] -region left:$band_bottom-$band_top
+set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region right:$band_bottom-$band_top
+
+# Keep the east pins off the descriptor macro that stands against that edge,
+# since its M1 to M4 blockage closes their way in
+set exclude {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$box xMax] / double($dbu) > $die_width - 5.0} {
+    lappend exclude -exclude [format "right:%.3f-%.3f" [expr {[$box yMin] / double($dbu) - 0.5}] \
+      [expr {[$box yMax] / double($dbu) + 0.5}]]
+  }
+}
 
 # Bring the clock in at the middle of the south edge
 set x [expr {$track_offset + round(($die_width / 2 - $track_offset) / $track_pitch) * $track_pitch}]
 place_pin -pin_name clk -layer M5 -location [list $x 0] -force_to_die_boundary
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$exclude

@@ -107,7 +107,7 @@ max = 8
 figure = "bench_fill_latency_cycles"
 max = 5
 
-# outline: 2.5:1, four partitions in a row, channels of at most 12 um
+# outline: 2.5:1, four partitions in a row, channels of at most 12 um, height set by the descriptor stack
 [[goal]]
 figure = "die_area_um2"
-max = 53200
+max = 43500

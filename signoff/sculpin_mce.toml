@@ -121,63 +121,61 @@ reason = "scan flops are swapped after the floorplan and stitched by placement; 
 # make signoff stops when they differ.
 [power]
 sources.VDD = [
-  ["M9", 35.080, 16.360], ["M9", 35.080, 20.360], ["M9", 35.080, 24.360], ["M9", 35.080, 28.360],
-  ["M9", 29.080, 16.360], ["M9", 29.080, 20.360], ["M9", 29.080, 24.360], ["M9", 29.080, 28.360],
-  ["M9", 23.080, 16.360], ["M9", 23.080, 20.360], ["M9", 23.080, 24.360], ["M9", 23.080, 28.360],
-  ["M9", 35.080, 116.360], ["M9", 35.080, 120.360], ["M9", 35.080, 124.360], ["M9", 35.080, 128.360],
-  ["M9", 29.080, 116.360], ["M9", 29.080, 120.360], ["M9", 29.080, 124.360], ["M9", 29.080, 128.360],
-  ["M9", 23.080, 116.360], ["M9", 23.080, 120.360], ["M9", 23.080, 124.360], ["M9", 23.080, 128.360],
-  ["M9", 83.080, 66.360], ["M9", 83.080, 70.360], ["M9", 83.080, 74.360], ["M9", 83.080, 78.360],
-  ["M9", 77.080, 66.360], ["M9", 77.080, 70.360], ["M9", 77.080, 74.360], ["M9", 77.080, 78.360],
-  ["M9", 137.080, 16.360], ["M9", 137.080, 20.360], ["M9", 137.080, 24.360], ["M9", 137.080, 28.360],
-  ["M9", 131.080, 16.360], ["M9", 131.080, 20.360], ["M9", 131.080, 24.360], ["M9", 131.080, 28.360],
-  ["M9", 125.080, 16.360], ["M9", 125.080, 20.360], ["M9", 125.080, 24.360], ["M9", 125.080, 28.360],
-  ["M9", 137.080, 116.360], ["M9", 137.080, 120.360], ["M9", 137.080, 124.360], ["M9", 137.080, 128.360],
-  ["M9", 131.080, 116.360], ["M9", 131.080, 120.360], ["M9", 131.080, 124.360], ["M9", 131.080, 128.360],
-  ["M9", 125.080, 116.360], ["M9", 125.080, 120.360], ["M9", 125.080, 124.360], ["M9", 125.080, 128.360],
-  ["M9", 185.080, 66.360], ["M9", 185.080, 70.360], ["M9", 185.080, 74.360], ["M9", 185.080, 78.360],
-  ["M9", 179.080, 66.360], ["M9", 179.080, 70.360], ["M9", 179.080, 74.360], ["M9", 179.080, 78.360],
-  ["M9", 173.080, 66.360], ["M9", 173.080, 70.360], ["M9", 173.080, 74.360], ["M9", 173.080, 78.360],
-  ["M9", 233.080, 16.360], ["M9", 233.080, 20.360], ["M9", 233.080, 24.360], ["M9", 233.080, 28.360],
-  ["M9", 227.080, 16.360], ["M9", 227.080, 20.360], ["M9", 227.080, 24.360], ["M9", 227.080, 28.360],
-  ["M9", 233.080, 116.360], ["M9", 233.080, 120.360], ["M9", 233.080, 124.360], ["M9", 233.080, 128.360],
-  ["M9", 227.080, 116.360], ["M9", 227.080, 120.360], ["M9", 227.080, 124.360], ["M9", 227.080, 128.360],
-  ["M9", 287.080, 66.360], ["M9", 287.080, 70.360], ["M9", 287.080, 74.360], ["M9", 287.080, 78.360],
-  ["M9", 281.080, 66.360], ["M9", 281.080, 70.360], ["M9", 281.080, 74.360], ["M9", 281.080, 78.360],
-  ["M9", 275.080, 66.360], ["M9", 275.080, 70.360], ["M9", 275.080, 74.360], ["M9", 275.080, 78.360],
-  ["M9", 335.080, 16.360], ["M9", 335.080, 20.360], ["M9", 335.080, 24.360], ["M9", 335.080, 28.360],
-  ["M9", 329.080, 16.360], ["M9", 329.080, 20.360], ["M9", 329.080, 24.360], ["M9", 329.080, 28.360],
-  ["M9", 323.080, 16.360], ["M9", 323.080, 20.360], ["M9", 323.080, 24.360], ["M9", 323.080, 28.360],
-  ["M9", 335.080, 116.360], ["M9", 335.080, 120.360], ["M9", 335.080, 124.360], ["M9", 335.080, 128.360],
-  ["M9", 329.080, 116.360], ["M9", 329.080, 120.360], ["M9", 329.080, 124.360], ["M9", 329.080, 128.360],
-  ["M9", 323.080, 116.360], ["M9", 323.080, 120.360], ["M9", 323.080, 124.360], ["M9", 323.080, 128.360]
+  ["M9", 17.080, 9.880], ["M9", 17.080, 13.880], ["M9", 17.080, 17.880], ["M9", 17.080, 21.880],
+  ["M9", 11.080, 9.880], ["M9", 11.080, 13.880], ["M9", 11.080, 17.880], ["M9", 11.080, 21.880],
+  ["M9", 17.080, 109.880], ["M9", 17.080, 113.880], ["M9", 17.080, 117.880], ["M9", 17.080, 121.880],
+  ["M9", 11.080, 109.880], ["M9", 11.080, 113.880], ["M9", 11.080, 117.880], ["M9", 11.080, 121.880],
+  ["M9", 71.080, 59.880], ["M9", 71.080, 63.880], ["M9", 71.080, 67.880], ["M9", 71.080, 71.880],
+  ["M9", 65.080, 59.880], ["M9", 65.080, 63.880], ["M9", 65.080, 67.880], ["M9", 65.080, 71.880],
+  ["M9", 59.080, 59.880], ["M9", 59.080, 63.880], ["M9", 59.080, 67.880], ["M9", 59.080, 71.880],
+  ["M9", 119.080, 9.880], ["M9", 119.080, 13.880], ["M9", 119.080, 17.880], ["M9", 119.080, 21.880],
+  ["M9", 113.080, 9.880], ["M9", 113.080, 13.880], ["M9", 113.080, 17.880], ["M9", 113.080, 21.880],
+  ["M9", 107.080, 9.880], ["M9", 107.080, 13.880], ["M9", 107.080, 17.880], ["M9", 107.080, 21.880],
+  ["M9", 119.080, 109.880], ["M9", 119.080, 113.880], ["M9", 119.080, 117.880], ["M9", 119.080, 121.880],
+  ["M9", 113.080, 109.880], ["M9", 113.080, 113.880], ["M9", 113.080, 117.880], ["M9", 113.080, 121.880],
+  ["M9", 107.080, 109.880], ["M9", 107.080, 113.880], ["M9", 107.080, 117.880], ["M9", 107.080, 121.880],
+  ["M9", 167.080, 59.880], ["M9", 167.080, 63.880], ["M9", 167.080, 67.880], ["M9", 167.080, 71.880],
+  ["M9", 161.080, 59.880], ["M9", 161.080, 63.880], ["M9", 161.080, 67.880], ["M9", 161.080, 71.880],
+  ["M9", 221.080, 9.880], ["M9", 221.080, 13.880], ["M9", 221.080, 17.880], ["M9", 221.080, 21.880],
+  ["M9", 215.080, 9.880], ["M9", 215.080, 13.880], ["M9", 215.080, 17.880], ["M9", 215.080, 21.880],
+  ["M9", 209.080, 9.880], ["M9", 209.080, 13.880], ["M9", 209.080, 17.880], ["M9", 209.080, 21.880],
+  ["M9", 221.080, 109.880], ["M9", 221.080, 113.880], ["M9", 221.080, 117.880], ["M9", 221.080, 121.880],
+  ["M9", 215.080, 109.880], ["M9", 215.080, 113.880], ["M9", 215.080, 117.880], ["M9", 215.080, 121.880],
+  ["M9", 209.080, 109.880], ["M9", 209.080, 113.880], ["M9", 209.080, 117.880], ["M9", 209.080, 121.880],
+  ["M9", 269.080, 59.880], ["M9", 269.080, 63.880], ["M9", 269.080, 67.880], ["M9", 269.080, 71.880],
+  ["M9", 263.080, 59.880], ["M9", 263.080, 63.880], ["M9", 263.080, 67.880], ["M9", 263.080, 71.880],
+  ["M9", 257.080, 59.880], ["M9", 257.080, 63.880], ["M9", 257.080, 67.880], ["M9", 257.080, 71.880],
+  ["M9", 317.080, 9.880], ["M9", 317.080, 13.880], ["M9", 317.080, 17.880], ["M9", 317.080, 21.880],
+  ["M9", 311.080, 9.880], ["M9", 311.080, 13.880], ["M9", 311.080, 17.880], ["M9", 311.080, 21.880],
+  ["M9", 317.080, 109.880], ["M9", 317.080, 113.880], ["M9", 317.080, 117.880], ["M9", 317.080, 121.880],
+  ["M9", 311.080, 109.880], ["M9", 311.080, 113.880], ["M9", 311.080, 117.880], ["M9", 311.080, 121.880]
 ]
 sources.VSS = [
-  ["M9", 38.080, 66.360], ["M9", 38.080, 70.360], ["M9", 38.080, 74.360], ["M9", 38.080, 78.360],
-  ["M9", 32.080, 66.360], ["M9", 32.080, 70.360], ["M9", 32.080, 74.360], ["M9", 32.080, 78.360],
-  ["M9", 26.080, 66.360], ["M9", 26.080, 70.360], ["M9", 26.080, 74.360], ["M9", 26.080, 78.360],
-  ["M9", 86.080, 16.360], ["M9", 86.080, 20.360], ["M9", 86.080, 24.360], ["M9", 86.080, 28.360],
-  ["M9", 80.080, 16.360], ["M9", 80.080, 20.360], ["M9", 80.080, 24.360], ["M9", 80.080, 28.360],
-  ["M9", 74.080, 16.360], ["M9", 74.080, 20.360], ["M9", 74.080, 24.360], ["M9", 74.080, 28.360],
-  ["M9", 86.080, 116.360], ["M9", 86.080, 120.360], ["M9", 86.080, 124.360], ["M9", 86.080, 128.360],
-  ["M9", 80.080, 116.360], ["M9", 80.080, 120.360], ["M9", 80.080, 124.360], ["M9", 80.080, 128.360],
-  ["M9", 74.080, 116.360], ["M9", 74.080, 120.360], ["M9", 74.080, 124.360], ["M9", 74.080, 128.360],
-  ["M9", 134.080, 66.360], ["M9", 134.080, 70.360], ["M9", 134.080, 74.360], ["M9", 134.080, 78.360],
-  ["M9", 128.080, 66.360], ["M9", 128.080, 70.360], ["M9", 128.080, 74.360], ["M9", 128.080, 78.360],
-  ["M9", 188.080, 16.360], ["M9", 188.080, 20.360], ["M9", 188.080, 24.360], ["M9", 188.080, 28.360],
-  ["M9", 182.080, 16.360], ["M9", 182.080, 20.360], ["M9", 182.080, 24.360], ["M9", 182.080, 28.360],
-  ["M9", 176.080, 16.360], ["M9", 176.080, 20.360], ["M9", 176.080, 24.360], ["M9", 176.080, 28.360],
-  ["M9", 188.080, 116.360], ["M9", 188.080, 120.360], ["M9", 188.080, 124.360], ["M9", 188.080, 128.360],
-  ["M9", 182.080, 116.360], ["M9", 182.080, 120.360], ["M9", 182.080, 124.360], ["M9", 182.080, 128.360],
-  ["M9", 176.080, 116.360], ["M9", 176.080, 120.360], ["M9", 176.080, 124.360], ["M9", 176.080, 128.360],
-  ["M9", 236.080, 66.360], ["M9", 236.080, 70.360], ["M9", 236.080, 74.360], ["M9", 236.080, 78.360],
-  ["M9", 230.080, 66.360], ["M9", 230.080, 70.360], ["M9", 230.080, 74.360], ["M9", 230.080, 78.360],
-  ["M9", 224.080, 66.360], ["M9", 224.080, 70.360], ["M9", 224.080, 74.360], ["M9", 224.080, 78.360],
-  ["M9", 284.080, 16.360], ["M9", 284.080, 20.360], ["M9", 284.080, 24.360], ["M9", 284.080, 28.360],
-  ["M9", 278.080, 16.360], ["M9", 278.080, 20.360], ["M9", 278.080, 24.360], ["M9", 278.080, 28.360],
-  ["M9", 284.080, 116.360], ["M9", 284.080, 120.360], ["M9", 284.080, 124.360], ["M9", 284.080, 128.360],
-  ["M9", 278.080, 116.360], ["M9", 278.080, 120.360], ["M9", 278.080, 124.360], ["M9", 278.080, 128.360],
-  ["M9", 338.080, 66.360], ["M9", 338.080, 70.360], ["M9", 338.080, 74.360], ["M9", 338.080, 78.360],
-  ["M9", 332.080, 66.360], ["M9", 332.080, 70.360], ["M9", 332.080, 74.360], ["M9", 332.080, 78.360],
-  ["M9", 326.080, 66.360], ["M9", 326.080, 70.360], ["M9", 326.080, 74.360], ["M9", 326.080, 78.360]
+  ["M9", 20.080, 59.880], ["M9", 20.080, 63.880], ["M9", 20.080, 67.880], ["M9", 20.080, 71.880],
+  ["M9", 14.080, 59.880], ["M9", 14.080, 63.880], ["M9", 14.080, 67.880], ["M9", 14.080, 71.880],
+  ["M9", 8.080, 59.880], ["M9", 8.080, 63.880], ["M9", 8.080, 67.880], ["M9", 8.080, 71.880],
+  ["M9", 68.080, 9.880], ["M9", 68.080, 13.880], ["M9", 68.080, 17.880], ["M9", 68.080, 21.880],
+  ["M9", 62.080, 9.880], ["M9", 62.080, 13.880], ["M9", 62.080, 17.880], ["M9", 62.080, 21.880],
+  ["M9", 68.080, 109.880], ["M9", 68.080, 113.880], ["M9", 68.080, 117.880], ["M9", 68.080, 121.880],
+  ["M9", 62.080, 109.880], ["M9", 62.080, 113.880], ["M9", 62.080, 117.880], ["M9", 62.080, 121.880],
+  ["M9", 122.080, 59.880], ["M9", 122.080, 63.880], ["M9", 122.080, 67.880], ["M9", 122.080, 71.880],
+  ["M9", 116.080, 59.880], ["M9", 116.080, 63.880], ["M9", 116.080, 67.880], ["M9", 116.080, 71.880],
+  ["M9", 110.080, 59.880], ["M9", 110.080, 63.880], ["M9", 110.080, 67.880], ["M9", 110.080, 71.880],
+  ["M9", 170.080, 9.880], ["M9", 170.080, 13.880], ["M9", 170.080, 17.880], ["M9", 170.080, 21.880],
+  ["M9", 164.080, 9.880], ["M9", 164.080, 13.880], ["M9", 164.080, 17.880], ["M9", 164.080, 21.880],
+  ["M9", 158.080, 9.880], ["M9", 158.080, 13.880], ["M9", 158.080, 17.880], ["M9", 158.080, 21.880],
+  ["M9", 170.080, 109.880], ["M9", 170.080, 113.880], ["M9", 170.080, 117.880], ["M9", 170.080, 121.880],
+  ["M9", 164.080, 109.880], ["M9", 164.080, 113.880], ["M9", 164.080, 117.880], ["M9", 164.080, 121.880],
+  ["M9", 158.080, 109.880], ["M9", 158.080, 113.880], ["M9", 158.080, 117.880], ["M9", 158.080, 121.880],
+  ["M9", 218.080, 59.880], ["M9", 218.080, 63.880], ["M9", 218.080, 67.880], ["M9", 218.080, 71.880],
+  ["M9", 212.080, 59.880], ["M9", 212.080, 63.880], ["M9", 212.080, 67.880], ["M9", 212.080, 71.880],
+  ["M9", 272.080, 9.880], ["M9", 272.080, 13.880], ["M9", 272.080, 17.880], ["M9", 272.080, 21.880],
+  ["M9", 266.080, 9.880], ["M9", 266.080, 13.880], ["M9", 266.080, 17.880], ["M9", 266.080, 21.880],
+  ["M9", 260.080, 9.880], ["M9", 260.080, 13.880], ["M9", 260.080, 17.880], ["M9", 260.080, 21.880],
+  ["M9", 272.080, 109.880], ["M9", 272.080, 113.880], ["M9", 272.080, 117.880], ["M9", 272.080, 121.880],
+  ["M9", 266.080, 109.880], ["M9", 266.080, 113.880], ["M9", 266.080, 117.880], ["M9", 266.080, 121.880],
+  ["M9", 260.080, 109.880], ["M9", 260.080, 113.880], ["M9", 260.080, 117.880], ["M9", 260.080, 121.880],
+  ["M9", 320.080, 59.880], ["M9", 320.080, 63.880], ["M9", 320.080, 67.880], ["M9", 320.080, 71.880],
+  ["M9", 314.080, 59.880], ["M9", 314.080, 63.880], ["M9", 314.080, 67.880], ["M9", 314.080, 71.880],
+  ["M9", 308.080, 59.880], ["M9", 308.080, 63.880], ["M9", 308.080, 67.880], ["M9", 308.080, 71.880]
 ]
