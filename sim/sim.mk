@@ -82,7 +82,17 @@ endef
 
 $(foreach check,$(CHECKS),$(eval $(call check_run,$(check))))
 
-checks: $(foreach check,$(CHECKS),$(CHECK_BUILD)/$(check).log)
+# Band utilization of the top: cells, taps and memories above the
+# partition row over the band's area
+$(CHECK_BUILD)/band_utilization.log: scripts/band_utilization.tcl scripts/check_common.tcl $(CHECK_DB_sculpin_mce)
+	@echo "check: band_utilization on $(CHECK_DB_sculpin_mce)"
+	@mkdir -p $(CHECK_BUILD)/sculpin_mce
+	LEVEL=sculpin_mce CHECK_DB=$(CHECK_DB_sculpin_mce) SUMMARY=$(CHECK_BUILD)/sculpin_mce/band_utilization.txt \
+	  $(PNR) -exit scripts/band_utilization.tcl 2>&1 | tee $@.part
+	@grep '^FIGURE' $@.part > $(CHECK_BUILD)/band_utilization.figures
+	@mv $@.part $@
+
+checks: $(foreach check,$(CHECKS),$(CHECK_BUILD)/$(check).log) $(CHECK_BUILD)/band_utilization.log
 
 # Bad partitions that the checks must reject, each made from the one under test
 $(CHECK_BUILD)/cases/%.odb: tests/cases/%.tcl $(CHECK_DB_mce_bank)
