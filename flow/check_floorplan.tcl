@@ -423,6 +423,7 @@ proc next_element {net} {
 # Walk a segment; return flop count and the element it ends on
 proc walk_segment {net name} {
   set flops 0
+  set last_flop ""
   set previous ""
   set after_latch 0
   while 1 {
@@ -439,14 +440,21 @@ proc walk_segment {net name} {
         }
         set previous $domain
         set after_latch 0
+        set last_flop [$object getName]
         incr flops
         set net [[$object findITerm QN] getNet]
       }
       latch {
+        if {[string match *first_stage* $last_flop]} {
+          error "$name: synchronizer stage $last_flop feeds a lockup latch"
+        }
         set after_latch 1
         set net [[$object findITerm Q] getNet]
       }
       default {
+        if {[string match *first_stage* $last_flop]} {
+          error "$name: synchronizer stage $last_flop ends the segment"
+        }
         return [list $flops $kind $object $after_latch]
       }
     }

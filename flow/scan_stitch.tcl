@@ -174,6 +174,62 @@ if {$design eq "mce_bank"} {
   }
 }
 
+# Move a clock's flops out of a group where all of them are synchronizer
+# first stages, into the group with the most flops of that clock that are
+# not. Such a run cannot end on another flop, and its first stage would
+# then feed the lockup latch or exit that follows the run.
+proc synchronizer_stage {flop} {
+  string match *first_stage* [lindex $flop 0]
+}
+proc domain_members {group domain} {
+  lmap flop $group {
+    if {[dict get $::domain_of [lindex $flop 0]] ne $domain} continue
+    set flop
+  }
+}
+set moved {}
+for {set set_index 0} {$set_index < [llength $groups]} {incr set_index} {
+  for {set g 0} {$g < [llength [lindex $groups $set_index]]} {incr g} {
+    set group [lindex $groups $set_index $g]
+    foreach domain [lsort -unique [lmap flop $group {dict get $domain_of [lindex $flop 0]}]] {
+      set members [domain_members $group $domain]
+      set stages [lmap flop $members {
+        if {![synchronizer_stage $flop]} continue
+        set flop
+      }]
+      if {[llength $stages] < [llength $members]} continue
+
+      # Look through every group, since the clock may live in another column
+      set best {}
+      set best_count 0
+      for {set other_set 0} {$other_set < [llength $groups]} {incr other_set} {
+        for {set other 0} {$other < [llength [lindex $groups $other_set]]} {incr other} {
+          if {$other_set == $set_index && $other == $g} continue
+          set count [llength [lmap flop [domain_members [lindex $groups $other_set $other] $domain] {
+            if {[synchronizer_stage $flop]} continue
+            set flop
+          }]]
+          if {$count > $best_count} {
+            set best [list $other_set $other]
+            set best_count $count
+          }
+        }
+      }
+      if {![llength $best]} {
+        error "scan stitch: every flop of $domain is a synchronizer's first stage"
+      }
+      set group [lmap flop $group {
+        if {$flop in $members} continue
+        set flop
+      }]
+      lset groups {*}$best [concat [lindex $groups {*}$best] $members]
+      lappend moved {*}[lmap flop $members {lindex $flop 0}]
+    }
+    lset groups $set_index $g $group
+  }
+}
+puts "scan stitch: [llength $moved] lone first stages moved to another segment [lrange $moved 0 3]"
+
 # Stitch each segment from its input pin to its exit
 set progress {}
 set map [open $results/scan_segments.txt w]
@@ -215,6 +271,18 @@ foreach segment_set $sets group_set $groups {
         set name [lindex $walked $last 0]
         if {![first_stage [$block findInst $name] $domain]} {
           break
+        }
+      }
+
+      # Where every flop that the walk saw looks like a first stage, end on
+      # one that is no synchronizer's own first stage: the crossing check
+      # holds only those to a single load
+      if {$last < [llength $walked] && [first_stage [$block findInst [lindex $walked $last 0]] $domain]} {
+        for {set position [expr {[llength $walked] - 1}]} {$position >= 0} {incr position -1} {
+          if {![string match *first_stage* [lindex $walked $position 0]]} {
+            set last $position
+            break
+          }
         }
       }
       if {$last < [llength $walked] - 1} {
