@@ -122,14 +122,14 @@ does not cover the sign-off DRC deck, antennas or the supply pins.
      - ``desc_valid``, ``desc_data``, ``desc_ready``, over the descriptor
        macros
      - M5
-   * - west
+   * - west, above the partition row
      - ``reg_*`` (with ``reg_clk`` and ``reg_rst_n``), ``tck``, ``tms``,
        ``tdi``, ``tdo``, ``trst_n``, ``rst_n``
      - M4
-   * - east
+   * - east, above the partition row, clear of the descriptor macro
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - M4
-   * - south, middle
+   * - south, middle channel
      - ``clk``
      - M5
 

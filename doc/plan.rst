@@ -459,10 +459,43 @@ counted at the size of its scan twin:
    * - die, with a 1.08 um margin
      - 75.600 x 75.600 um (5,715.4 um2)
 
-The top's row is four partitions and five channels of at most 12 um, 362.4 um.
-Its height is that width divided by 2.5, rounded down to whole rows
-(144.720 um), and its width is 2.5 times the height (361.800 um), which leaves
-channels of 11.88 um and a die of 52,360 um2.
+The top's height is set by the tallest stack in the band, at its east end,
+and its width by the 2.5:1 ratio:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - value
+   * - core margins, south and north
+     - 2 x 1.08 um
+   * - partition row
+     - 75.60 um
+   * - corridor over bank 3's north pins
+     - 8.00 um
+   * - descriptor macros, upright
+     - 42.00 um
+   * - rows above them for the port registers
+     - 14 x 0.27 = 3.78 um
+   * - stack, rounded up to whole rows
+     - 131.76 um (488 rows)
+   * - width at 2.5:1
+     - 329.40 um
+   * - die
+     - 43,402 um2
+   * - four partitions, two edge margins of 3 um
+     - 302.40 + 6.00 um
+   * - three channels
+     - 3 x 7.00 um
+   * - band, core width by the depth above the partition row
+     - 327.24 x 54.00 um
+
+A narrower and taller partition gives no smaller die, because the stack
+above the partition row does not shrink with it, so the partition keeps its
+outline and layout. Release 1.0 took the width from four partitions and
+five 12 um channels instead (361.8 x 144.72 um, 52,360 um2), which left the
+band about a quarter used.
 
 Floorplan
 ---------
@@ -473,16 +506,24 @@ two facing pairs in the south half, pins facing the logic between them; the
 copy queue register file is in the north-east corner. Request, enqueue, slot,
 copy and return pins are on the north edge.
 
-The top's width is set by the partition row: four partitions and five plain
-channels of 12 um (west edge, three between banks, east edge). Its height is
-the width divided by 2.5. A band along the north edge holds the pin
-registers, lanes, session tables, buckets, admission, crossbar and the
-descriptor store; the partitions sit in a row below it, bank 0 at the west.
+The top's outline follows from the stack at the east end of the band, as
+derived above. The partitions sit in a row along the south edge, bank 0 at
+the west, 3 um from the west and east edges with 7 um channels between them.
+A band along the north edge, 54 um deep, holds the pin registers, lanes,
+session tables, buckets, admission, crossbar and the descriptor store. The
+two descriptor macros stand upright at the east end as a facing pair, 8 um
+above bank 3, with the staging queue and read prefetch in the 26 um between
+them, next to their pins. The four session tables stand in a column at the
+middle of the band beside admission.
+
 The lane pins, interleaved bit by bit in the traffic manager's order, take
 the middle of the north edge; each bank's enqueue, slot, copy and return pins
 lie above its partition, and the descriptor pins at the east end. Register
 port, TAP and resets are on the west edge, scan and test pins on the east
-edge, and ``clk`` enters at the middle of the south edge.
+edge, each on the band's part of its edge, so that no pin lies beside a
+partition. The east pins also keep off the span of the descriptor macro
+that stands against that edge. ``clk`` enters at the middle of the south
+edge, in the channel between banks 1 and 2.
 
 Frozen north-edge pin order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -367,6 +367,29 @@ if {$design eq "sculpin_mce"} {
   verdict band_stack [expr {$descriptors == 2 && ![llength $bad]}] \
     "$descriptors descriptor macros, corridor $corridor um and $rows_above rows wanted [lrange $bad 0 3]"
 
+  # Check that the descriptor store's registers stand between the facing
+  # macros or in the rows above them
+  set pair [lsort -integer -index 0 [lmap inst $macros {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]
+  }]]
+  set inside 0
+  set registers 0
+  if {[llength $pair] == 2} {
+    lassign $pair west east
+    foreach cell $cells {
+      if {![string match u_desc.* [$cell getName]]} continue
+      incr registers
+      lassign [centre_of [$cell getBBox]] x y
+      set x [expr {$x * $dbu}]
+      set y [expr {$y * $dbu}]
+      if {($x > [lindex $west 1] && $x < [lindex $east 0]) || ($x > [lindex $west 0] && $x < [lindex $east 1] && $y > [lindex $west 2])} {
+        incr inside
+      }
+    }
+  }
+  verdict desc_store [expr {$registers > 0 && $inside == $registers}] "$inside of $registers registers between or above the pair"
+
   # Check that no pin stands beside a partition: west and east pins above
   # the partition row, south pins in a channel
   set bad {}

@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
 
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -44,6 +45,9 @@ foreach inst [$block getInsts] {
   $inst setOrient $orient
   $inst setLocation {*}$location
   $inst setPlacementStatus $status
+  if {![is_null $group]} {
+    $group addInst $inst
+  }
   dict for {pin net} $nets {
     if {![is_null $net]} {
       [$inst findITerm $pin] connect $net

@@ -52,7 +52,7 @@ if {[llength $descriptors] != 2} {
   error "expected two descriptor macros, found [llength $descriptors]"
 }
 lassign [size_of [lindex $descriptors 0]] desc_width desc_height
-set desc_gap 20.0
+set desc_gap 26.0
 set desc_bottom [expr {ceil(($band_bottom + $corridor) / $track - 1e-6) * $track}]
 set desc_east [expr {floor(($core_right - $desc_width) / $track) * $track}]
 set desc_west [on_track [expr {$desc_east - $desc_width - $desc_gap}]]
@@ -81,3 +81,64 @@ foreach name $sessions {
 foreach name [concat $banks $descriptors $sessions] {
   [$block findInst $name] setPlacementStatus FIRM
 }
+
+# Keep the descriptor store between the macros, next to their pins, and in
+# the rows above them under the descriptor pins. Left free, placement put
+# 271 of the 403 staging and prefetch registers west of the pair.
+set desc_region [odb::dbRegion_create $block desc_store]
+$desc_region setRegionType INCLUSIVE
+odb::dbBox_create $desc_region [expr {round(($desc_west + $desc_width) * $dbu)}] [expr {round($desc_bottom * $dbu)}] \
+  [expr {round($desc_east * $dbu)}] [expr {round($core_top * $dbu)}]
+odb::dbBox_create $desc_region [expr {round($desc_west * $dbu)}] [expr {round(($desc_bottom + $desc_height) * $dbu)}] \
+  [expr {round(($desc_east + $desc_width) * $dbu)}] [expr {round($core_top * $dbu)}]
+set desc_group [odb::dbGroup_create $desc_region desc_store]
+
+# Take the store's registers, then every gate whose loads all lie in the
+# store, so that the queue's input and read multiplexers join their
+# registers. With the registers alone in the region, 1,624 nets had to
+# cross into the east end, where 959 tracks reach, and global routing
+# overflowed.
+set in_store {}
+foreach inst [$block getInsts] {
+  if {[string match u_desc.* [$inst getName]]} {
+    dict set in_store [$inst getName] 1
+  }
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $in_store [$inst getName]] || [$master isBlock] || [$master isSequential]} continue
+    set loads 0
+    set inside 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || $net eq ""} continue
+      if {[llength [$net getBTerms]]} {
+        set inside 0
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+          if {![dict exists $in_store [[$load getInst] getName]]} {
+            set inside 0
+          }
+        }
+      }
+    }
+    if {$inside && $loads} {
+      dict set in_store [$inst getName] 1
+      set grown 1
+    }
+  }
+}
+set members 0
+dict for {name flag} $in_store {
+  set inst [$block findInst $name]
+  if {![[$inst getMaster] isBlock]} {
+    $desc_group addInst $inst
+    incr members
+  }
+}
+puts "macros: $members cells of the descriptor store between and above the descriptor macros"
