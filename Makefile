@@ -48,7 +48,7 @@ signoff: $(LAYOUT_SIGNOFF) $(LAYOUT)/sculpin_mce/ir_estimate.log
 	signoff run signoff/sculpin_mce.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce.log
 
 # Bad inputs that the project's own checks must reject
-cases: checks-cases handoff-cases sim-skid-case floorplan-cases
+cases: checks-cases handoff-cases sim-skid-case floorplan-cases flat-cases
 
 # Reference-count models, outside CI
 model:

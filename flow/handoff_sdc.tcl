@@ -3,9 +3,10 @@
 source [file join [file dirname [info script]] kit.tcl]
 set mode $::env(MODE)
 set out_file $::env(OUT)
-set pick_corners {SS FF}
 
-# Load the routed netlist at both sign-off corners
+# Load the routed netlist at both sign-off corners, or at the one corner that
+# CORNER names, as the sign-off command times a corner a session
+set pick_corners [expr {[info exists ::env(CORNER)] ? [list $::env(CORNER)] : {SS FF}}]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -26,7 +27,9 @@ foreach pick_corner $pick_corners {
 # clock arrival of the routed tree. They are read at the top level, so that
 # the helper that they source stays callable.
 set ::clock_tree_built 1
+puts "sdc: reading $sdc_file"
 read_sdc $sdc_file
+puts "sdc: read $sdc_file"
 set_propagated_clock [all_clocks]
 
 # Resolve each budget reference once more, now that every clock is defined.
@@ -57,7 +60,8 @@ set lines {}
 lappend lines "# $design $mode mode, hand-off constraints"
 lappend lines "# Written by flow/handoff_sdc.tcl from $sdc_file on the routed layout. Each port"
 lappend lines "# budget counts from the clock arrival at the named register, which lies"
-lappend lines "# nearest the mean arrival of its clock at the SS and FF corners."
+set pick_words [expr {[llength $pick_corners] > 1 ? "the [join $pick_corners { and }] corners" : "the $pick_corners corner"}]
+lappend lines "# nearest the mean arrival of its clock at $pick_words."
 lappend lines ""
 foreach line [split [string trimright $sdc_text \n] \n] {
   if {[regexp {^source } $line] || [regexp {^set \w+ \[at_mean_arrival \w+\]$} $line]} {

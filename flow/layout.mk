@@ -141,21 +141,6 @@ $(LAYOUT)/$(1)/final.gds: $(LAYOUT)/$(1)/gds.sums
 	  || { tail -20 $(LAYOUT)/$(1)/gds.log; exit 1; }
 	@mv $(LAYOUT)/$(1)/final_part.gds $$@
 
-# Flat timing of the routed levels, one mode a session
-$(LAYOUT)/$(1)/flat_timing.txt: flow/flat_timing.tcl $(LAYOUT_COMMON) $(LAYOUT)/$(1)/final.v \
-  $(LAYOUT)/$(1)/final.spef $(TIMED_EXTRA_$(1)) $(if $(filter sculpin_mce,$(1)),$(LAYOUT)/mce_bank/final.v \
-  $(LAYOUT)/mce_bank/final.spef) $(foreach mode,$(LAYOUT_MODES),constraints/$(1)_$(mode).sdc)
-	@rm -f $$@.part
-	@for mode in $(LAYOUT_MODES); do \
-	  echo "layout: $(1) flat timing $$$$mode"; \
-	  DESIGN=$(1) RESULTS=$(LAYOUT)/$(1) SDC=constraints/$(1)_$$$$mode.sdc MODE=$$$$mode \
-	    $(PNR) -exit -threads $(PNR_THREADS) -log $(LAYOUT)/$(1)/flat_$$$$mode.log flow/flat_timing.tcl > /dev/null \
-	    || { tail -20 $(LAYOUT)/$(1)/flat_$$$$mode.log; exit 1; }; \
-	  grep '^flat:' $(LAYOUT)/$(1)/flat_$$$$mode.log >> $$@.part; \
-	done
-	@mv $$@.part $$@
-	@cat $$@
-
 # Hand-off views
 $(call handoff_copy,$(1),$(1).gds,$(LAYOUT)/$(1)/final.gds)
 $(call handoff_copy,$(1),$(1).v,$(LAYOUT)/$(1)/final.v)
@@ -248,8 +233,10 @@ $(HANDOFF_WORK)/views_$(1)_$(2).log: flow/view_timing.tcl flow/kit.tcl $(LAYOUT)
 	@echo "handoff: sculpin_mce timing through views $(1) $(2)"
 	@mkdir -p $$(@D)
 	@DESIGN=sculpin_mce RESULTS=$(LAYOUT)/sculpin_mce SDC=constraints/sculpin_mce_$(1).sdc MODE=$(1) CORNER=$(2) \
-	  $(PNR) -exit -threads $(HANDOFF_THREADS) -log $$@.part flow/view_timing.tcl > /dev/null \
-	  || { tail -20 $$@.part; exit 1; }
+	  $$(TIMER) flow/view_timing.tcl > $$@.part 2>&1 || { tail -20 $$@.part; exit 1; }
+	@grep -q '^views: read ' $$@.part || { echo "handoff: constraints/sculpin_mce_$(1).sdc was not read"; exit 1; }
+	@if $$(call sdc_problems,$$@.part,views: reading ,views: read ); then \
+	  echo "handoff: constraints/sculpin_mce_$(1).sdc names objects that the design lacks"; exit 1; fi
 	@mv $$@.part $$@
 
 endef
@@ -260,7 +247,7 @@ $(HANDOFF)/sculpin_mce/abstract_vs_flat.txt: scripts/abstract_vs_flat.py $(LAYOU
 	@echo "handoff: sculpin_mce views against flat timing"
 	@mkdir -p $(@D)
 	@python3 scripts/abstract_vs_flat.py --flat $(LAYOUT)/sculpin_mce/flat_timing.txt \
-	  --flat-log $(LAYOUT)/sculpin_mce/flat_MODE.log --views-log $(HANDOFF_WORK)/views_MODE_CORNER.log \
+	  --flat-log $(LAYOUT)/sculpin_mce/flat_MODE_CORNER.log --views-log $(HANDOFF_WORK)/views_MODE_CORNER.log \
 	  --limit $(VIEW_TIMING_LIMIT) --out $@.part \
 	  > $(HANDOFF_WORK)/abstract_vs_flat.log || { cat $(HANDOFF_WORK)/abstract_vs_flat.log; exit 1; }
 	@tail -1 $(HANDOFF_WORK)/abstract_vs_flat.log
@@ -352,6 +339,8 @@ $(SDC_CASES)/$(1).log: tests/cases/$(1).sed $(HANDOFF)/sdc_comparison.txt flow/p
 endef
 $(foreach case,sdc_sourced sdc_budget,$(eval $(call sdc_case,$(case))))
 
+include flow/flat_timing.mk
+
 .PHONY: handoff-cases
 handoff-cases: $(SDC_CASES)/sdc_sourced.log $(SDC_CASES)/sdc_budget.log $(BURIED_PIN).log
 
@@ -438,7 +427,7 @@ layout: layout-mce_bank layout-sculpin_mce
 layout-place: $(LAYOUT)/mce_bank/6_place.odb $(LAYOUT)/sculpin_mce/6_place.odb
 layout-check: $(LAYOUT)/mce_bank/check.log $(LAYOUT)/sculpin_mce/check.log
 floorplan-cases: $(FLOORPLAN_CASE_LOGS)
-flat-timing: $(LAYOUT)/sculpin_mce/flat_timing.txt
+flat-timing: $(LAYOUT)/mce_bank/flat_timing.txt $(LAYOUT)/sculpin_mce/flat_timing.txt $(LAYOUT)/sculpin_mce/flat_vs_signoff.txt
 handoff: $(HANDOFF_mce_bank) $(HANDOFF_sculpin_mce) $(HANDOFF_REPORTS)
 	@cat $(HANDOFF)/checks.txt
 	@failed=$$(grep -c '^FAIL' $(HANDOFF)/checks.txt || true); \

@@ -6,6 +6,10 @@ set mode $::env(MODE)
 # Read one corner, with the partition's view of that corner in place of
 # its netlist
 define_corners $corner
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
 foreach lib [corner_liberty $corner] {
   read_liberty -corner $corner $lib
 }
@@ -16,7 +20,9 @@ set partitions [lsort [lmap inst [get_cells -filter "ref_name == mce_bank" *] {g
 puts "views: $design $mode $corner with [llength $partitions] partition views $partitions"
 
 set ::clock_tree_built 1
-read_constraints $sdc_file
+puts "views: reading $sdc_file"
+read_sdc $sdc_file
+puts "views: read $sdc_file"
 set_propagated_clock [all_clocks]
 
 # Report the worst setup and hold, and the paths behind them

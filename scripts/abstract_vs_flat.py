@@ -100,7 +100,7 @@ def describe(entry):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", required=True)
-    parser.add_argument("--flat-log", required=True, help="flat log with MODE in its name")
+    parser.add_argument("--flat-log", required=True, help="flat log with MODE and CORNER in its name")
     parser.add_argument("--views-log", required=True, help="views log with MODE and CORNER in its name")
     parser.add_argument("--limit", type=float, default=5.0)
     parser.add_argument("--out", required=True)
@@ -112,8 +112,8 @@ def main():
         view_paths = {}
         flat_paths = {}
         for mode in MODES:
-            flat_paths[mode] = paths(args.flat_log.replace("MODE", mode))
             for corner in CORNERS:
+                flat_paths[(mode, corner)] = paths(args.flat_log.replace("MODE", mode).replace("CORNER", corner))
                 log = args.views_log.replace("MODE", mode).replace("CORNER", corner)
                 found = worst_lines(log, "views")
                 if set(found) != {(mode, corner, check) for check in CHECKS}:
@@ -146,7 +146,7 @@ def main():
                     continue
                 kind = "max" if check == "setup" else "min"
                 view_path = worst_path(view_paths[(mode, corner)], kind, corner, view_slack)
-                flat_path = worst_path(flat_paths[mode], kind, corner, flat_slack)
+                flat_path = worst_path(flat_paths[(mode, corner)], kind, corner, flat_slack)
                 lines = [f"{mode} {corner} {check}, views {difference:+.1f} ps:"]
                 lines.append("  views: " + (describe(view_path) if view_path else "no full path in the log"))
                 lines.append("  flat:  " + (describe(flat_path) if flat_path
