@@ -1,11 +1,17 @@
 # Timing ECO on the routed database
 
-set stage_in 9_route.odb
+# A later round in another mode reads this one's output under other names
+if {![info exists eco_in]} {
+  set eco_in 9_route
+  set eco_out 10_eco
+  set eco_name eco
+}
+set stage_in $eco_in.odb
 set stage_corners {SS FF}
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/report.tcl
 
-read_spef $results/9_route.spef
+read_spef $results/$eco_in.spef
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
@@ -28,9 +34,9 @@ if {$limit_faults} {
 set hold_margin 5.0
 if {$setup >= 0 && $hold * 1e12 >= $hold_margin && !$limit_faults} {
   puts "eco: nothing to repair"
-  write_db $results/10_eco.odb
-  file copy -force $results/9_route.spef $results/10_eco.spef
-  file mtime $results/10_eco.spef [clock seconds]
+  write_db $results/$eco_out.odb
+  file copy -force $results/$eco_in.spef $results/$eco_out.spef
+  file mtime $results/$eco_out.spef [clock seconds]
 } else {
   # Lock the placed cells while the repair runs, and afterwards keep those
   # locked that it did not add or resize, so that legalizing moves only
@@ -99,18 +105,18 @@ if {$setup >= 0 && $hold * 1e12 >= $hold_margin && !$limit_faults} {
   detailed_route \
     -bottom_routing_layer M2 \
     -top_routing_layer $top_layer \
-    -output_drc $results/eco_drc.rpt \
+    -output_drc $results/${eco_name}_drc.rpt \
     -verbose 1
-  puts "eco: [route_markers $results/eco_drc.rpt] violations after detailed route"
+  puts "eco: [route_markers $results/${eco_name}_drc.rpt] violations after detailed route"
   filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
   global_connect
   check_placement
 
-  write_db $results/10_eco.odb
+  write_db $results/$eco_out.odb
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results/10_eco.spef
-  read_spef $results/10_eco.spef
+  write_spef $results/$eco_out.spef
+  read_spef $results/$eco_out.spef
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   puts "eco: [regexp -all -line {\(VIOLATED\)} $limits] slew, load or fanout violations left"
 }
-report_stage eco
+report_stage $eco_name

@@ -1,6 +1,6 @@
 # Final stage
 
-set stage_in 10_eco.odb
+set stage_in 11_eco.odb
 set stage_corners {SS FF}
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/report.tcl

@@ -56,7 +56,7 @@ $(LAYOUT)/$(1)/$(2).sums: FORCE $(3)
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(addprefix $(LAYOUT)/$(1)/,$(4)) &: $(LAYOUT)/$(1)/$(2).sums
-	$$(call layout_run,$(1),$(2),$(LAYOUT_SDC_$(1)))
+	$$(call layout_run,$(1),$(2),$(or $(5),$(LAYOUT_SDC_$(1))))
 endef
 
 define handoff_copy
@@ -89,7 +89,9 @@ $(call layout_stage,$(1),route,flow/route.tcl $(TIMED_COMMON) $(LAYOUT)/$(1)/8_g
   9_route.odb 9_route.spef)
 $(call layout_stage,$(1),eco,flow/eco.tcl $(TIMED_COMMON) $(LAYOUT)/$(1)/9_route.odb $(LAYOUT)/$(1)/9_route.spef \
   $(TIMED_EXTRA_$(1)),10_eco.odb 10_eco.spef)
-$(call layout_stage,$(1),final,flow/final.tcl $(TIMED_COMMON) $(LAYOUT)/$(1)/10_eco.odb $(TIMED_EXTRA_$(1)),\
+$(call layout_stage,$(1),eco_shift,flow/eco_shift.tcl flow/eco.tcl $(TIMED_COMMON) $(LAYOUT)/$(1)/10_eco.odb \
+  $(LAYOUT)/$(1)/10_eco.spef constraints/$(1)_shift.sdc $(TIMED_EXTRA_$(1)),11_eco.odb 11_eco.spef,constraints/$(1)_shift.sdc)
+$(call layout_stage,$(1),final,flow/final.tcl $(TIMED_COMMON) $(LAYOUT)/$(1)/11_eco.odb $(TIMED_EXTRA_$(1)),\
   final.odb final.def final.v final.spef)
 
 $(LAYOUT)/$(1)/check.log: $(LAYOUT)/$(1)/6_place.odb flow/check_floorplan.tcl flow/scan_common.tcl \
@@ -414,7 +416,7 @@ FORCE:
 # One target a stage and level
 STAGES = floorplan:1_floorplan.odb grid:2_grid.odb scan_swap:3_scan.odb global_place:4_gplace.odb \
   scan_stitch:5_stitch.odb place:6_place.odb clock_tree:7_cts.odb global_route:8_groute.odb \
-  route:9_route.odb eco:10_eco.odb final:final.odb
+  route:9_route.odb eco:10_eco.odb eco_shift:11_eco.odb final:final.odb
 $(foreach level,mce_bank sculpin_mce,$(foreach stage,$(STAGES),\
   $(eval .PHONY: $(level)-$(word 1,$(subst :, ,$(stage)))) \
   $(eval $(level)-$(word 1,$(subst :, ,$(stage))): $(LAYOUT)/$(level)/$(word 2,$(subst :, ,$(stage))))))
