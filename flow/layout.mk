@@ -410,7 +410,14 @@ $(HANDOFF)/checks.txt: $(HANDOFF)/sculpin_mce/scan_chains.txt $(HANDOFF)/sculpin
 HANDOFF_REPORTS = $(HANDOFF)/sculpin_mce/scan_chains.txt $(HANDOFF)/sculpin_mce/tap_instructions.txt \
   $(HANDOFF)/sculpin_mce/abstract_vs_flat.txt $(HANDOFF)/sdc_comparison.txt $(LEF_TRIAL_REPORT) $(HANDOFF)/checks.txt
 
-.PHONY: layout layout-mce_bank layout-sculpin_mce layout-check floorplan-cases layout-place handoff flat-timing FORCE
+# Run the hand-off's timing sessions side by side, each on its own threads
+HANDOFF_JOBS = 3
+HANDOFF_SESSIONS = $(foreach level,mce_bank sculpin_mce,$(foreach mode,$(LAYOUT_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)) \
+  $(SDC_PORTS) $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/views_$(mode)_$(corner).log))
+handoff-sessions:
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(HANDOFF_SESSIONS)
+
+.PHONY: handoff-sessions layout layout-mce_bank layout-sculpin_mce layout-check floorplan-cases layout-place handoff flat-timing FORCE
 FORCE:
 
 # One target a stage and level
@@ -430,7 +437,7 @@ layout-place: $(LAYOUT)/mce_bank/6_place.odb $(LAYOUT)/sculpin_mce/6_place.odb
 layout-check: $(LAYOUT)/mce_bank/check.log $(LAYOUT)/sculpin_mce/check.log
 floorplan-cases: $(FLOORPLAN_CASE_LOGS)
 flat-timing: $(LAYOUT)/mce_bank/flat_timing.txt $(LAYOUT)/sculpin_mce/flat_timing.txt $(LAYOUT)/sculpin_mce/flat_vs_signoff.txt
-handoff: $(HANDOFF_mce_bank) $(HANDOFF_sculpin_mce) $(HANDOFF_REPORTS)
+handoff: handoff-sessions $(HANDOFF_mce_bank) $(HANDOFF_sculpin_mce) $(HANDOFF_REPORTS)
 	@cat $(HANDOFF)/checks.txt
 	@failed=$$(grep -c '^FAIL' $(HANDOFF)/checks.txt || true); \
 	  if [ "$$failed" != 0 ]; then echo "handoff: $$failed checks failed"; exit 1; fi

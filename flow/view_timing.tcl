@@ -27,9 +27,8 @@ set_propagated_clock [all_clocks]
 
 # Report the worst setup and hold, and the paths behind them
 foreach side {max min} {
-  with_output_to_variable text {report_checks -path_delay $side -format slack_only}
-  set slacks [regexp -all -inline -- {-?\d+\.\d+} $text]
-  set worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
+  set worst [worst_slack -$side]
+  set worst [expr {abs($worst) > 1e9 ? "none" : [format %.2f $worst]}]
   puts [format "views: %-7s %s %-5s worst %s ps" $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst]
 }
 foreach side {max min} {
