@@ -5,8 +5,9 @@ The plan of Sculpin-MCE was checked before design work by working concrete
 cases through it, and only faults that could be shown with a failing case are
 listed. Faults R1 to R9 come from that first review, and R10 to R13 held
 against the plan as first written. R14 and R15 are the two cases of a second
-review that the first answers had left open, and R16 is a derivation that
-the RTL did not match. The specification in :doc:`plan` and :doc:`interface`
+review that the first answers had left open, R16 is a derivation that
+the RTL did not match, and R17 comes from the review of the smaller outline
+of release 1.1. The specification in :doc:`plan` and :doc:`interface`
 carries every fix below, and you will find the test or run that covers each
 fault in the last column.
 
@@ -204,6 +205,26 @@ fault in the last column.
        entries with a pop in the same cycle. The bench cannot see the skid, so
        ``make sim-skid`` reads its occupancy in every run on the RTL and fails
        on an overflow (``runs/skid-depth.rst``).
+   * - R17
+     - high
+     - A first smaller outline (322.4 x 128.96 um, partitions reshaped to
+       71.6 x 79.8 um) left a band 47 um deep. The east end must stack an
+       8 um corridor over bank 3's pins, the 42 um descriptor macros and rows
+       for the port registers of 67 descriptor and 67 bank 3 pins, about
+       54 um, so the descriptor pair did not fit and the staging queue and
+       prefetch had no rows near it. A reshaped partition does not help,
+       since the stack does not shrink with it.
+     - The top's height is derived from the east-end stack (131.76 um, 488
+       rows) and its width from 2.5:1 (329.4 um), with the partition
+       unchanged, 7 um channels and 3 um edge margins, 43,402 um2 against
+       the goal of 43,500 um2. Staging and prefetch stand between the facing
+       descriptor macros, and the west and east pins on the band's part of
+       their edges.
+     - The floorplan check in CI (band stack, pins clear of the partitions,
+       descriptor store between the macros, channels, ratio) with two bad
+       floorplans that must fail it, a top routed with no violation, and the
+       release run's die and band-utilization figures
+       (``runs/outline-recovery.rst``, ``runs/release-1.1.rst``).
 
 A bench run is one named run of the top-level testbench
 ``tb/sculpin_mce_tb.sv``. R7 to R9 are covered by timing, power grid and

@@ -21,10 +21,10 @@ sculpin_mce,bench_fill_latency_cycles,4
 sculpin_mce,bench_lane_cells_per_cycle,4
 sculpin_mce,bench_release_latency_cycles,7
 sculpin_mce,bench_slot_fill_pct,100
-sculpin_mce,cell_area_um2,4443.26
-sculpin_mce,core_area_um2,23304.7
-sculpin_mce,die_area_um2,52359.7
-sculpin_mce,excepted_endpoints,10890
+sculpin_mce,cell_area_um2,4460.93
+sculpin_mce,core_area_um2,16964.1
+sculpin_mce,die_area_um2,43401.7
+sculpin_mce,excepted_endpoints,10902
 sculpin_mce,exceptions,51
 sculpin_mce,hold_slack_ns,0.005262
 sculpin_mce,max_delays_ns,35.111
@@ -33,4 +33,4 @@ sculpin_mce,power_mw,165.051
 sculpin_mce,setup_slack_ns,0.065213
 sculpin_mce,synth_cells,26986
 sculpin_mce,timed_endpoints,37084
-sculpin_mce,wire_length_um,268733
+sculpin_mce,wire_length_um,294118
