@@ -240,9 +240,9 @@ so time the chip against the views.
 
 The project's own constraints find that register in each timing session, one
 corner at a time. The hand-off SDC names one register for both corners, and
-timed with it every port slack of both levels lay within 0.74 ps of the
+timed with it every port slack of both levels lay within 0.79 ps of the
 project's constraints in every mode at SS and FF (tolerance 1.0 ps,
-``runs/handoff-sdc.rst``). A new layout of the block changes the registers,
+``runs/handoff-sdc.rst``, measured again in ``runs/release-1.1.rst``). A new layout of the block changes the registers,
 so take the SDC files and the layout from the same hand-off.
 
 Some pins need more care than the table shows:
@@ -570,7 +570,7 @@ The session tables (64 words) and the register files (128 words) finish
 earlier. 2,587 cycles at 900 MHz take 2.87 us, about 144 cycles of ``tck``,
 and done then takes two more ``tck`` edges to reach the TAP. This agrees with
 the "about 2,600 cycles" of :doc:`interface`. The MBIST simulation on the
-routed netlists (``runs/release-1.0.1.rst``) saw done at a status poll
+routed netlists (``runs/release-1.1.rst``) saw done at a status poll
 that ended 4,101 ``clk`` cycles after the request. Its polls lie about 950
 ``clk`` cycles apart, so that run bounds the count but does not measure it.
 
@@ -596,50 +596,50 @@ vendor data:
 Figures of the delivered layout
 -------------------------------
 
-The figures below are those of the layouts at ``CONFLICT_DEPTH`` 16, from the
-runs named in the last column. The 1.0.1 release run rebuilt the layouts of
-release 1.0 byte for byte and measured every figure again.
+The figures below are those of the release 1.1 layouts, from its release
+run (``runs/release-1.1.rst``). The partition's layout is the one of
+releases 1.0 and 1.0.1; the top's outline is new in 1.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 30 26
+   :widths: 50 30 20
 
    * - figure
-     - value
-     - run
+     - 1.1
+     - 1.0.1
    * - die, top (um)
+     - 329.400 x 131.760
      - 361.800 x 144.720
-     - ``runs/release-1.0.1.rst``
    * - die, partition (um)
      - 75.600 x 75.600
-     - ``runs/release-1.0.1.rst``
+     - the same
    * - bumps, columns by rows (VDD, VSS)
      - 7 x 3 (11 VDD, 10 VSS)
-     - ``runs/release-1.0.1.rst``
+     - the same
    * - setup / hold slack, top, sign-off (ps)
+     - +80.2 / +9.9
      - +65.2 / +5.3
-     - ``runs/release-1.0.1.rst``
    * - setup / hold slack, partition, sign-off (ps)
      - +33.1 / +10.6
-     - ``runs/release-1.0.1.rst``
+     - +33.1 / +10.6
    * - flat setup / hold slack, all modes and corners (ps)
-     - +29.3 / +6.1
-     - ``runs/release-1.0.1.rst``
+     - +29.4 / +10.6
+     - +29.3 / +6.1 (other port references)
    * - flat hold slack in shift at FF (ps)
+     - +10.85
      - +6.1
-     - ``runs/release-1.0.1.rst``
    * - ``clk`` insertion delay at the top (ps)
+     - 299
      - 295
-     - ``runs/release-1.0.1.rst``
    * - static IR drop, top, VDD / VSS (limit 2.0%)
+     - 1.80% / 1.53%
      - 1.68% / 1.46%
-     - ``runs/release-1.0.1.rst``
    * - static IR drop, partition (limit 0.4%)
      - 0.26%
-     - ``runs/release-1.0.1.rst``
+     - 0.26%
    * - power at the workload, block / partition (mW)
      - 165.1 / 34.3
-     - ``runs/release-1.0.1.rst``
+     - 165.1 / 34.3
    * - flops a chain
      - 420 to 421
-     - ``runs/release-1.0.1.rst``
+     - 420 to 421

@@ -176,7 +176,8 @@ routing finished with 0 violations in under a minute, and so did both ECO rounds
 Lane fan-out grew by about 75% in total half perimeter, because the lane
 logic spreads over a band 13 um shallower and the store takes the east end.
 The lane port group keeps +71.8 ps of setup at SS in sign-off's terms, where
-1.0.1 had +148.9 ps (``build/layout/sculpin_mce/flat_vs_signoff.txt``).
+the 1.0.1 layout had +148.9 ps (``flat_vs_signoff.txt`` of the release run,
+``runs/release-1.1.rst``, and ``runs/flat-timing-signoff-terms.rst``).
 
 Scan stitch and a synchronizer stage
 ------------------------------------
@@ -211,3 +212,12 @@ are crossings without hold. A second ECO round, ``flow/eco_shift.tcl``, now
 times the routed top in shift and repairs hold with the same 5 ps margin: it
 found -3.0 ps, rerouted 86 nets with 0 violations and left +10.3 ps. On the
 partition it found nothing to repair.
+
+Result
+------
+
+The release run (``runs/release-1.1.rst``) rebuilt the final layout byte for
+byte and signed it off: setup +80.2 ps and hold +9.9 ps at the top, against
++65.2 and +5.3 ps in 1.0.1; IR drop 1.80% on VDD and 1.53% on VSS, against
+1.68% and 1.46%; band utilization 35.5% of 327.2 x 54.0 um, against 26.1%.
+The partition's figures did not move.

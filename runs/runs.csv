@@ -43,3 +43,6 @@ lef-routing-trial,sculpin_mce,final,,,,0,0,,,top LEF in a scratch die; 636 signa
 skid-depth,mce_bank,,,,,,,,,bench stress and skid monitor on the RTL; peak 12 of 13 with a pop in the same cycle; 11 entries overflow
 release-1.0.1,mce_bank,sign-off,33.1,0,10.6,0,0,1640.3,9810,clean checkout of dfc7f4f with --release; SIGNOFF PASS; IR drop 0.26%; DEF identical to 1.0
 release-1.0.1,sculpin_mce,sign-off,65.2,0,5.3,0,0,4443.3,33317,clean checkout of dfc7f4f with --release; SIGNOFF PASS; IR drop 1.68% and 1.46%; flat 29.3 and 6.1; DEF identical to 1.0
+outline-recovery,sculpin_mce,routing,35.0,0,10.7,11,0,4431.6,33013,1.1 outline 329.4 x 131.76 um; store between the descriptor macros; global route after repair; overflow of the first global route (4 edges after repair); router's own timer
+release-1.1,mce_bank,sign-off,33.1,0,10.6,0,0,1640.3,9810,clean checkout of 71d7572 with --release; SIGNOFF PASS; IR drop 0.26%; DEF identical to 1.0
+release-1.1,sculpin_mce,sign-off,80.2,0,9.9,11,0,4460.9,33398,clean checkout of 71d7572 with --release; SIGNOFF PASS; IR drop 1.80% and 1.53%; flat 29.4 and 10.6; die 43402 um2; band 35.5%; first global route overflow 11 edges
