@@ -18,6 +18,7 @@ LEVELS = mce_bank sculpin_mce
 include tools/tools.mk
 -include flow/layout.mk
 include sim/sim.mk
+include eco/eco.mk
 
 # Inputs of the early sign-off run: a placed layout where the flow gives one
 EARLY_INPUT_mce_bank ?= build/synth/mce_bank/netlist.v
@@ -42,7 +43,7 @@ build/signoff-%.early.log: $$(EARLY_INPUT_$$*) signoff/%.toml $$(wildcard constr
 # Full sign-off, partition first. SIGNOFF_FLAGS=--release gives the release run.
 SIGNOFF_FLAGS ?=
 signoff: $(LAYOUT_SIGNOFF) $(LAYOUT)/sculpin_mce/ir_estimate.log
-	python3 scripts/power_sources.py check $(LAYOUT)/sculpin_mce/power_sources.toml signoff/sculpin_mce.toml
+	python3 scripts/power_sources.py check $(LAYOUT)/sculpin_mce/power_sources.toml signoff/sculpin_mce.common.toml
 	$(MAKE) sim-netlist sim-skid checks flat-timing cases
 	signoff run signoff/mce_bank.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank.log
 	signoff run signoff/sculpin_mce.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce.log
