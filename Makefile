@@ -15,10 +15,10 @@ TOP_RTL := $(filter-out $(BANK_RTL),$(ALL_RTL))
 
 LEVELS = mce_bank sculpin_mce
 
+include eco/eco.mk
 include tools/tools.mk
 -include flow/layout.mk
 include sim/sim.mk
-include eco/eco.mk
 
 # Inputs of the early sign-off run: a placed layout where the flow gives one
 EARLY_INPUT_mce_bank ?= build/synth/mce_bank/netlist.v
@@ -47,6 +47,7 @@ signoff: $(LAYOUT_SIGNOFF) $(LAYOUT)/sculpin_mce/ir_estimate.log
 	$(MAKE) sim-netlist sim-skid checks flat-timing cases
 	signoff run signoff/mce_bank.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank.log
 	signoff run signoff/sculpin_mce.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce.log
+	signoff run signoff/sculpin_mce_eco1.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_eco1.log
 
 # Bad inputs that the project's own checks must reject
 cases: checks-cases handoff-cases sim-skid-case floorplan-cases flat-cases

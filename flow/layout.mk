@@ -450,3 +450,5 @@ CI_LAYOUT = $(LAYOUT)/mce_bank/6_place.odb
 CI_CHECKS = $(LAYOUT)/mce_bank/check.log $(LAYOUT)/sculpin_mce/check.log $(FLOORPLAN_CASE_LOGS)
 EARLY_INPUT_mce_bank = $(LAYOUT)/mce_bank/6_place.def
 EQUIV_NETLIST_mce_bank = $(LAYOUT)/mce_bank/6_place.v
+
+include flow/functional_eco.mk

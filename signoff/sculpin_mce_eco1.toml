@@ -10,3 +10,8 @@ bank = "build/layout/mce_bank"
 synth = "build/synth/sculpin_mce_eco1/netlist.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
+
+# Against the routed 1.1 top
+[frozen]
+start = "build/layout/sculpin_mce/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
