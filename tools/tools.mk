@@ -50,6 +50,16 @@ build/synth/sculpin_mce/netlist.v: tools/synth.tcl constraints/sculpin_mce_func.
 	  2>&1 | tee $(@D)/synth.log
 	@test -s $@
 
+# Synthesis of the patched copy of the top, for the functional ECO
+build/synth/sculpin_mce_eco1/netlist.v: tools/synth.tcl constraints/sculpin_mce_func.sdc $(ECO_COPY)/src/applied \
+  $(BANK_SYNTH_VIEW)
+	@echo "synth: sculpin_mce, patched copy"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl sculpin_mce $(@D) constraints/sculpin_mce_func.sdc \
+	  "fakeram7_64x28 fakeram_256x64" "mce_bank" "$(BANK_SYNTH_VIEW)" $(SYNTH_THREADS) \
+	  $(addprefix $(ECO_COPY)/src/,$(TOP_RTL) $(BANK_RTL)) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
+
 # Equivalence of the partition's netlist with its RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # real build folder with every input copied one folder below. scan_out comes off both sides
