@@ -18,6 +18,7 @@ LEVELS = mce_bank sculpin_mce
 include eco/eco.mk
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/handoff.mk
 include sim/sim.mk
 
 # Inputs of the early sign-off run: a placed layout where the flow gives one
@@ -44,6 +45,7 @@ build/signoff-%.early.log: $$(EARLY_INPUT_$$*) signoff/%.toml $$(wildcard constr
 SIGNOFF_FLAGS ?=
 signoff: $(LAYOUT_SIGNOFF) $(LAYOUT)/sculpin_mce/ir_estimate.log
 	python3 scripts/power_sources.py check $(LAYOUT)/sculpin_mce/power_sources.toml signoff/sculpin_mce.common.toml
+	python3 scripts/eco_frozen.py check $(ECO_RESULTS)/patch.json signoff/sculpin_mce_eco1.toml
 	$(MAKE) sim-netlist sim-skid checks flat-timing cases
 	signoff run signoff/mce_bank.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank.log
 	signoff run signoff/sculpin_mce.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce.log
@@ -75,3 +77,9 @@ ci: tools-present
 
 clean:
 	rm -rf build/synth build/equiv build/signoff-*
+
+# Stop where a file read after flow/handoff.mk sets TOP_RESULTS, since the
+# hand-off and the netlist runs have read the earlier folder by then
+ifneq ($(HANDOFF_RESULTS),$(TOP_RESULTS))
+$(error TOP_RESULTS is set to $(TOP_RESULTS) after flow/handoff.mk has read $(HANDOFF_RESULTS))
+endif

@@ -9,9 +9,9 @@
 # reads.
 FLAT_CORNERS = SS FF
 FLAT_WORK_mce_bank = $(LAYOUT)/mce_bank/flat
-FLAT_WORK_sculpin_mce = $(LAYOUT)/sculpin_mce/flat
+FLAT_WORK_sculpin_mce = $(TOP_RESULTS)/flat
 FLAT_NETLISTS_mce_bank = $(LAYOUT)/mce_bank/final.v $(LAYOUT)/mce_bank/final.spef
-FLAT_NETLISTS_sculpin_mce = $(FLAT_NETLISTS_mce_bank) $(LAYOUT)/sculpin_mce/final.v $(LAYOUT)/sculpin_mce/final.spef
+FLAT_NETLISTS_sculpin_mce = $(FLAT_NETLISTS_mce_bank) $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef
 
 # OpenROAD links a netlist flat, so read_spef -path finds no partition, and
 # its hierarchical link leaves the top's nets at the partition pins without
@@ -25,7 +25,7 @@ define flat_session
 $(FLAT_WORK_$(1))/$(2)_$(3).sdc: flow/handoff_sdc.tcl flow/kit.tcl constraints/$(1)_$(2).sdc $(SDC_TIMED_$(1))
 	@echo "layout: $(1) flat timing references $(2) $(3)"
 	@mkdir -p $$(@D)
-	@DESIGN=$(1) RESULTS=$(LAYOUT)/$(1) SDC=constraints/$(1)_$(2).sdc MODE=$(2) CORNER=$(3) OUT=$$@.part \
+	@DESIGN=$(1) RESULTS=$(ROUTED_$(1)) SDC=constraints/$(1)_$(2).sdc MODE=$(2) CORNER=$(3) OUT=$$@.part \
 	  $(TIMER) flow/handoff_sdc.tcl > $(FLAT_WORK_$(1))/$(2)_$(3)_sdc.log 2>&1 \
 	  || { tail -20 $(FLAT_WORK_$(1))/$(2)_$(3)_sdc.log; exit 1; }
 	@grep -q '^sdc: read ' $(FLAT_WORK_$(1))/$(2)_$(3)_sdc.log \
@@ -37,12 +37,12 @@ $(FLAT_WORK_$(1))/$(2)_$(3).sdc: flow/handoff_sdc.tcl flow/kit.tcl constraints/$
 $(FLAT_WORK_$(1))/$(2)_$(3).tsv: flow/flat_timing.tcl flow/port_table.tcl flow/kit.tcl $(FLAT_NETLISTS_$(1)) \
   $(FLAT_WORK_$(1))/$(2)_$(3).sdc
 	@echo "layout: $(1) flat timing $(2) $(3)"
-	@DESIGN=$(1) RESULTS=$(LAYOUT)/$(1) SDC=$(FLAT_WORK_$(1))/$(2)_$(3).sdc MODE=$(2) CORNER=$(3) PORTS=$$@.part \
-	  $(FLAT_TIMER) flow/flat_timing.tcl > $(LAYOUT)/$(1)/flat_$(2)_$(3).log 2>&1 \
-	  || { tail -20 $(LAYOUT)/$(1)/flat_$(2)_$(3).log; exit 1; }
-	@grep -q '^flat: read ' $(LAYOUT)/$(1)/flat_$(2)_$(3).log \
+	@DESIGN=$(1) RESULTS=$(ROUTED_$(1)) SDC=$(FLAT_WORK_$(1))/$(2)_$(3).sdc MODE=$(2) CORNER=$(3) PORTS=$$@.part \
+	  $(FLAT_TIMER) flow/flat_timing.tcl > $(ROUTED_$(1))/flat_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(ROUTED_$(1))/flat_$(2)_$(3).log; exit 1; }
+	@grep -q '^flat: read ' $(ROUTED_$(1))/flat_$(2)_$(3).log \
 	  || { echo "layout: $(FLAT_WORK_$(1))/$(2)_$(3).sdc was not read"; exit 1; }
-	@if $(call sdc_problems,$(LAYOUT)/$(1)/flat_$(2)_$(3).log,flat: reading ,flat: read ); then \
+	@if $(call sdc_problems,$(ROUTED_$(1))/flat_$(2)_$(3).log,flat: reading ,flat: read ); then \
 	  echo "layout: $(FLAT_WORK_$(1))/$(2)_$(3).sdc names objects that the design lacks"; exit 1; fi
 	@mv $$@.part $$@
 
@@ -54,9 +54,11 @@ $(foreach level,mce_bank sculpin_mce,$(foreach mode,$(LAYOUT_MODES),$(foreach co
   $(eval $(call flat_session,$(level),$(mode),$(corner))))))
 
 # Gather the worst slacks of each level, mode by mode
-$(foreach level,mce_bank sculpin_mce,$(LAYOUT)/$(level)/flat_timing.txt): $(LAYOUT)/%/flat_timing.txt: $$(FLAT_TABLES_$$*)
+$(ROUTED_mce_bank)/flat_timing.txt: $(FLAT_TABLES_mce_bank)
+$(ROUTED_sculpin_mce)/flat_timing.txt: $(FLAT_TABLES_sculpin_mce)
+$(foreach level,mce_bank sculpin_mce,$(ROUTED_$(level))/flat_timing.txt):
 	@for mode in $(LAYOUT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  grep -E '^flat: ([a-z_]+ .* partitions|.* worst .* ps$$)' $(LAYOUT)/$*/flat_$${mode}_$${corner}.log; \
+	  grep -E '^flat: ([a-z_]+ .* partitions|.* worst .* ps$$)' $(@D)/flat_$${mode}_$${corner}.log; \
 	done; done > $@.part
 	@mv $@.part $@
 	@cat $@
@@ -68,10 +70,10 @@ $(foreach level,mce_bank sculpin_mce,$(LAYOUT)/$(level)/flat_timing.txt): $(LAYO
 # the two sessions.
 FLAT_TOLERANCE_PS = 3.0
 FLAT_REFERENCE = $(HANDOFF_WORK)/sdc/sculpin_mce_MODE_CORNER_committed.tsv
-flat_check = python3 scripts/flat_vs_signoff.py --config signoff/sculpin_mce.toml --modes $(LAYOUT_MODES) \
+flat_check = python3 scripts/flat_vs_signoff.py --config $(TOP_CONFIG) --modes $(LAYOUT_MODES) \
   --corners $(FLAT_CORNERS) --tolerance $(FLAT_TOLERANCE_PS) --flat $(1)/MODE_CORNER.tsv --reference $(2)
 
-$(LAYOUT)/sculpin_mce/flat_vs_signoff.txt: scripts/flat_vs_signoff.py scripts/handoff_sdc_check.py \
+$(TOP_RESULTS)/flat_vs_signoff.txt: scripts/flat_vs_signoff.py scripts/handoff_sdc_check.py \
   $(wildcard signoff/sculpin_mce*.toml) $(FLAT_TABLES_sculpin_mce) \
   $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(FLAT_CORNERS),$(HANDOFF_WORK)/sdc/sculpin_mce_$(mode)_$(corner)_committed.tsv))
 	@echo "layout: sculpin_mce flat port slacks against sign-off's terms"
@@ -82,10 +84,10 @@ $(LAYOUT)/sculpin_mce/flat_vs_signoff.txt: scripts/flat_vs_signoff.py scripts/ha
 
 # Bad flat port tables that the comparison must reject: one port's setup
 # slack cut to 1 ps, and a slack that is no number, both in func at SS
-FLAT_CASES = $(LAYOUT)/sculpin_mce/flat/cases
+FLAT_CASES = $(TOP_RESULTS)/flat/cases
 
 define flat_case
-$(FLAT_CASES)/$(1).log: tests/cases/$(1).sed $(LAYOUT)/sculpin_mce/flat_vs_signoff.txt
+$(FLAT_CASES)/$(1).log: tests/cases/$(1).sed $(TOP_RESULTS)/flat_vs_signoff.txt
 	@echo "layout: flat comparison on the bad input $(1), which it must reject"
 	@rm -rf $(FLAT_CASES)/$(1) && mkdir -p $(FLAT_CASES)/$(1)
 	@cp $(FLAT_TABLES_sculpin_mce) $(FLAT_CASES)/$(1)

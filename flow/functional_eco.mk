@@ -64,4 +64,8 @@ eco-layout: $(ECO_RESULTS)/final.def
 
 # The release signs off the ECO top beside the 1.1 top
 LAYOUT_ALL += eco-layout
-LAYOUT_SIGNOFF += $(ECO_RESULTS)/final.def $(ECO_NETLIST)
+LAYOUT_SIGNOFF += $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds $(ECO_NETLIST)
+
+# Hand-off, flat timing, netlist simulations and target checks read the ECO top
+TOP_RESULTS = $(ECO_RESULTS)
+TOP_CONFIG = signoff/sculpin_mce_eco1.toml

@@ -19,16 +19,16 @@ endef
 
 LEF_TRIAL_VERDICT = $(HANDOFF_WORK)/lef_route_trial.txt
 LEF_TRIAL_REPORT = $(HANDOFF)/sculpin_mce/lef_route_trial.txt
-$(LEF_TRIAL_VERDICT) $(LEF_TRIAL_REPORT) &: $(LAYOUT)/sculpin_mce/sculpin_mce.lef $(LEF_TRIAL_SCRIPTS)
+$(LEF_TRIAL_VERDICT) $(LEF_TRIAL_REPORT) &: $(TOP_RESULTS)/sculpin_mce.lef $(LEF_TRIAL_SCRIPTS)
 	@echo "handoff: sculpin_mce LEF routing trial"
 	$(call lef_route_trial,$(HANDOFF_WORK)/lef_route_trial,$<,$(LEF_TRIAL_REPORT),$(LEF_TRIAL_VERDICT))
 
 # The trial on an abstract with clk under the obstruction, which it must fail
 BURIED_PIN = $(HANDOFF_WORK)/cases/buried_pin
-$(BURIED_PIN).log: tests/cases/buried_pin.tcl $(LAYOUT)/sculpin_mce/sculpin_mce.lef $(LEF_TRIAL_SCRIPTS)
+$(BURIED_PIN).log: tests/cases/buried_pin.tcl $(TOP_RESULTS)/sculpin_mce.lef $(LEF_TRIAL_SCRIPTS)
 	@echo "handoff: LEF routing trial on the bad input buried_pin, which it must fail"
 	@mkdir -p $(BURIED_PIN)
-	@CASE_INPUT=$(LAYOUT)/sculpin_mce/sculpin_mce.lef CASE_OUTPUT=$(BURIED_PIN)/sculpin_mce.lef \
+	@CASE_INPUT=$(TOP_RESULTS)/sculpin_mce.lef CASE_OUTPUT=$(BURIED_PIN)/sculpin_mce.lef \
 	  $(PNR) -exit -threads $(HANDOFF_THREADS) $< > $(BURIED_PIN)/case.log 2>&1 \
 	  || { cat $(BURIED_PIN)/case.log; exit 1; }
 	@grep '^case:' $(BURIED_PIN)/case.log

@@ -4,11 +4,11 @@ SIM_BUILD ?= build/sim
 CHECK_BUILD ?= build/checks
 
 # Netlists, chain map and databases under test: the routed ones
-SIM_NETLIST_sculpin_mce ?= build/layout/sculpin_mce/final.v
+SIM_NETLIST_sculpin_mce ?= $(TOP_RESULTS)/final.v
 SIM_NETLIST_mce_bank ?= build/layout/mce_bank/final.v
-SIM_CHAINS ?= build/layout/sculpin_mce/scan_chains.txt
+SIM_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
 CHECK_DB_mce_bank ?= build/layout/mce_bank/final.odb
-CHECK_DB_sculpin_mce ?= build/layout/sculpin_mce/final.odb
+CHECK_DB_sculpin_mce ?= $(TOP_RESULTS)/final.odb
 
 SIM_MODELS = rtl/models/fakeram7_64x28.v rtl/models/fakeram_256x64.v rtl/models/fakeregfile_128x64.v
 SIM_NETLISTS = $(SIM_NETLIST_mce_bank) $(SIM_NETLIST_sculpin_mce)
