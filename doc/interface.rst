@@ -459,11 +459,15 @@ with ``reg_err``. Fields not listed read as 0 and ignore writes.
    * - 0x0006
      - ``DROPS_ROOM``
      - RO, write clears
-     - copies dropped for want of descriptor room or copy credit
+     - copies dropped for want of room (before 1.2: for want of room or copy credit)
    * - 0x0007
      - ``TRUNCATED``
      - RO, write clears
      - copies that ended with the truncated flag
+   * - 0x0008
+     - ``DROPS_CREDIT``
+     - RO, write clears
+     - copies dropped for want of copy credit (new in 1.2; unmapped before)
    * - 0x0100 + b
      - ``BUCKET[b]``
      - RW
@@ -486,6 +490,27 @@ interval are in the core (``clk``) domain and are reset by the core reset.
 A session write or read waits until no lane cell is in the pipeline
 (``lane_hold`` is raised for it) and then accesses all four table copies (a
 read returns copy 0).
+
+Drops. A copy is requested by the first cell of a mirrored packet whose
+session is enabled with a nonzero limit. Admission takes it only with a
+token from its bucket, room and copy credit for its bank. Room is a staging
+entry at admission. The lanes of one cycle are judged in order, and a lane
+needs the room that is left after the earlier lanes' admissions of that
+cycle. Room runs out when the store is full, and also when more copies end
+in a cycle than the store writes (two a cycle), for example with four
+single-cell copies every cycle while ``desc_ready`` stays high. Credit runs
+out when all 128 copy cells of a bank wait for idle read slots. A dropped
+copy is counted once, by the first cause in this order:
+
+#. no token: ``DROPS_TOKEN``
+#. a token but no room, whether or not credit was missing too: ``DROPS_ROOM``
+#. a token and room but no credit: ``DROPS_CREDIT``
+
+Until either counter saturates or is cleared, ``DROPS_ROOM`` plus
+``DROPS_CREDIT`` equals what ``DROPS_ROOM`` of release 1.1 reads on the same
+traffic, and both count a drop as many cycles after the decision as that
+register did. ``ID`` is the same in both releases, so software tells 1.2
+from 1.1 by a read of 0x0008, which ends with ``reg_err`` in 1.1.
 
 Refill. Every ``REFILL_INTERVAL`` cycles each bucket gets its rate, up to its
 burst. The first tick comes ``REFILL_INTERVAL`` cycles after the register is

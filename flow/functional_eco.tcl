@@ -184,7 +184,7 @@ proc unlock_start {locked} {
 }
 
 set locked [lock_start]
-global_placement -skip_initial_place -density 0.5
+global_placement -skip_initial_place -density 0.35
 detailed_placement
 
 # Return the port that drives a clock pin through buffers and inverters
@@ -369,7 +369,7 @@ dict for {name net} $touched {
   }
 }
 puts "eco: $moved cells of the start moved, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
+global_route -end_incremental -congestion_iterations 50 -congestion_report_file $results/eco_congestion.rpt
 
 detailed_route \
   -bottom_routing_layer M2 \

@@ -2,6 +2,7 @@
 """Functional ECO patch from a resynthesized netlist."""
 
 import argparse
+import concurrent.futures
 import gzip
 import json
 import random
@@ -338,32 +339,33 @@ class Design:
         master, pins = self.netlist.instances[name]
         return name, master, pin, pins
 
-    def value(self, net, stimulus):
+    def value(self, net, stimulus, values=None):
+        values = self.values if values is None else values
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in self.values:
+            if current in values:
                 stack.pop()
                 continue
             if current.startswith("1'b"):
-                self.values[current] = MASK if current == "1'b1" else 0
+                values[current] = MASK if current == "1'b1" else 0
                 stack.pop()
                 continue
             key = self.source_key(current)
             if key is not None:
-                self.values[current] = stimulus(key)
+                values[current] = stimulus(key)
                 stack.pop()
                 continue
             name, master, pin, pins = self.gate(current)
             inputs = {p: bits[0] for p, bits in pins.items() if p in self.cells[master]["inputs"] and bits}
-            missing = [n for n in inputs.values() if n not in self.values]
+            missing = [n for n in inputs.values() if n not in values]
             if missing:
                 stack.extend(missing)
                 continue
             tree = function_tree(master, pin, self.cells)
-            self.values[current] = evaluate(tree, {p: self.values[n] for p, n in inputs.items()})
+            values[current] = evaluate(tree, {p: values[n] for p, n in inputs.items()})
             stack.pop()
-        return self.values[net]
+        return values[net]
 
 
 TREES = {}
@@ -377,8 +379,10 @@ def function_tree(master, pin, cells):
     return TREES[key]
 
 
-def make_stimulus(seed):
+def make_stimulus(seed, examples=()):
+    """Biased random vectors; the last columns hold the solver's counterexamples."""
     cache = {}
+    first = WIDTH - len(examples)
 
     def stimulus(key):
         if key.startswith("const:"):
@@ -400,6 +404,10 @@ def make_stimulus(seed):
                     if generator.random() < bias:
                         word |= 1 << bit
                 value |= word << (64 * block)
+            for column, example in enumerate(examples):
+                if key in example:
+                    bit = 1 << (first + column)
+                    value = value | bit if example[key] else value & ~bit
             cache[key] = value
         return cache[key]
 
@@ -464,6 +472,13 @@ class Prover:
 
     def prove(self, queries):
         """Each query is (design_a, net_a, design_b, net_b, inverted); returns a verdict each."""
+        return self.prove_relations([([(a, x), (b, y)], "(= {0} (not {1}))" if inverted else "(= {0} {1})")
+                                     for a, x, b, y, inverted in queries])
+
+    def prove_relations(self, queries, models=None):
+        """Each query is a list of (design, net) and a relation over their symbols, which must hold.
+
+        Where models is a list, a counterexample of each failed query is appended to it."""
         if not queries:
             return []
         jobs = min(self.jobs, len(queries))
@@ -471,19 +486,22 @@ class Prover:
         running = []
         for chunk in chunks:
             script = [f"(set-option :timeout {self.timeout_ms})"]
-            for design_a, net_a, design_b, net_b, inverted in chunk:
+            if models is not None:
+                script.append("(set-option :produce-models true)")
+            for pairs, pattern in chunk:
                 lines = []
                 declared = {"true", "false"}
                 variables = set()
-                self.cone(design_a, net_a, lines, declared, variables)
-                self.cone(design_b, net_b, lines, declared, variables)
-                a = self.symbol(design_a, net_a)
-                b = self.symbol(design_b, net_b)
-                relation = f"(= {a} (not {b}))" if inverted else f"(= {a} {b})"
+                for design, net in pairs:
+                    self.cone(design, net, lines, declared, variables)
+                relation = pattern.format(*(self.symbol(design, net) for design, net in pairs))
                 script.append("(push 1)")
                 script.extend(f"(declare-const {v} Bool)" for v in sorted(variables))
                 script.extend(lines)
-                script.extend([f"(assert (not {relation}))", "(check-sat)", "(pop 1)"])
+                script.extend([f"(assert (not {relation}))", "(check-sat)"])
+                if models is not None:
+                    script.append("(get-value (" + " ".join(sorted(variables)) + "))" if variables else "")
+                script.append("(pop 1)")
             handle = tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False)
             handle.write("\n".join(script) + "\n")
             handle.close()
@@ -495,6 +513,12 @@ class Prover:
             output, errors = process.communicate()
             os.unlink(path)
             answers = [line.strip() for line in output.splitlines() if line.strip() in ("sat", "unsat", "unknown")]
+            if models is not None:
+                parts = re.split(r"^(sat|unsat|unknown)$", output, flags=re.M)
+                for verdict, text in zip(parts[1::2], parts[2::2]):
+                    if verdict == "sat":
+                        models.append({name[3:]: value == "true" for name, value in
+                                       re.findall(r"\(\|(v:[^|]*)\| (true|false)\)", text)})
             if len(answers) != count:
                 raise SystemExit(f"eco patch: the solver answered {len(answers)} of {count} queries: "
                                  f"{errors.strip()[:300]} {output.strip()[:300]}")
@@ -510,6 +534,10 @@ def main():
     parser.add_argument("--prefix", default="eco1", help="prefix of new instance and net names")
     parser.add_argument("--timeout-ms", type=int, default=20000)
     parser.add_argument("--jobs", type=int, default=8, help="solver processes side by side")
+    parser.add_argument("--state", help="registers found changed, kept for a later run on the same netlists")
+    parser.add_argument("--select-cost", type=int, default=30,
+                        help="gates of a cone above which the old D behind a select is tried")
+    parser.add_argument("--cube-literals", type=int, default=24, help="most cut points in a select")
     parser.add_argument("--out", required=True, help="patch, as JSON")
     parser.add_argument("--tcl", required=True, help="patch, as Tcl lists for the layout")
     parser.add_argument("--report", required=True)
@@ -526,36 +554,62 @@ def main():
     stimulus = make_stimulus(1)
     report = []
 
-    # Sort the new netlist's registers by what happened to them
+    # Sort the new netlist's registers by what happened to them, or take
+    # that from an earlier run on the same netlists
+    if args.state and os.path.exists(args.state):
+        with open(args.state) as handle:
+            state = json.load(handle)
+        changed, added, examples = state["changed"], state["added"], state["examples"]
+        report.extend(state["report"])
+        return_from_state = True
+    else:
+        return_from_state = False
     d_net = lambda design, name: design.netlist.instances[name][1]["D"][0]
-    added = sorted(set(new.registers) - set(old.registers))
-    removed_registers = sorted(n for n in set(old.registers) - set(new.registers)
-                               if old.registers[n].startswith(("SDF", "DFF")))
-    changed, same, candidates = [], [], []
-    for name in sorted(set(new.registers) & set(old.registers)):
-        a = new.value(d_net(new, name), stimulus)
-        b = old.value(d_net(old, name), stimulus)
-        if a != b:
-            changed.append(name)
-        elif name.startswith(tuple(args.scope)):
-            candidates.append(name)
-        else:
-            same.append(name)
-    verdicts = prover.prove([(new, d_net(new, name), old, d_net(old, name), False) for name in candidates])
-    for name, verdict in zip(candidates, verdicts):
-        if verdict == "unsat":
-            same.append(name)
-        else:
-            changed.append(name)
-            report.append(f"register {name}: equal on every simulated vector, {verdict} in the proof, taken as changed")
-    outside = [name for name in changed if not name.startswith(tuple(args.scope))]
-    if outside:
-        raise SystemExit(f"eco patch: registers outside the scope changed: {outside[:10]}")
-    if removed_registers:
-        raise SystemExit(f"eco patch: registers of the database are missing from the new netlist: {removed_registers[:10]}")
-    print(f"eco patch: {time.time() - started:.0f} s", flush=True)
-    print(f"eco patch: {len(changed)} registers changed, {len(added)} added, {len(same)} unchanged "
-          f"({len(candidates)} of them proved in scope)", flush=True)
+    if not return_from_state:
+        added = sorted(set(new.registers) - set(old.registers))
+        removed_registers = sorted(n for n in set(old.registers) - set(new.registers)
+                                   if old.registers[n].startswith(("SDF", "DFF")))
+        changed, same, candidates = [], [], []
+        for name in sorted(set(new.registers) & set(old.registers)):
+            a = new.value(d_net(new, name), stimulus)
+            b = old.value(d_net(old, name), stimulus)
+            if a != b:
+                changed.append(name)
+            elif name.startswith(tuple(args.scope)):
+                candidates.append(name)
+            else:
+                same.append(name)
+        verdicts = prover.prove([(new, d_net(new, name), old, d_net(old, name), False) for name in candidates])
+        for name, verdict in zip(candidates, verdicts):
+            if verdict == "unsat":
+                same.append(name)
+            else:
+                changed.append(name)
+                report.append(f"register {name}: equal on every simulated vector, {verdict} in the proof, taken as changed")
+        outside = [name for name in changed if not name.startswith(tuple(args.scope))]
+        if outside:
+            raise SystemExit(f"eco patch: registers outside the scope changed: {outside[:10]}")
+        if removed_registers:
+            raise SystemExit(f"eco patch: registers of the database are missing from the new netlist: {removed_registers[:10]}")
+        print(f"eco patch: {time.time() - started:.0f} s", flush=True)
+        print(f"eco patch: {len(changed)} registers changed, {len(added)} added, {len(same)} unchanged "
+              f"({len(candidates)} of them proved in scope)", flush=True)
+
+        # Simulate again with the counterexamples of the registers that only the
+        # proof told apart, so that rare differences show in the values below
+        examples = []
+        rare = [name for name, verdict in zip(candidates, verdicts) if verdict == "sat"]
+        prover.prove_relations([([(new, d_net(new, name)), (old, d_net(old, name))], "(= {0} {1})") for name in rare],
+                               models=examples)
+    examples = examples[:WIDTH // 8]
+    if args.state and not return_from_state:
+        with open(args.state, "w") as handle:
+            json.dump({"changed": changed, "added": added, "examples": examples, "report": report}, handle)
+    if examples:
+        stimulus = make_stimulus(1, examples)
+        old.values.clear()
+        new.values.clear()
+    print(f"eco patch: {len(examples)} counterexamples added to the vectors", flush=True)
 
     # Index the database's nets by simulated value, skipping constants
     index = defaultdict(list)
@@ -613,6 +667,68 @@ def main():
     print(f"eco patch: {time.time() - started:.0f} s", flush=True)
     print(f"eco patch: {len(cone_nets)} nets in the cones, {len(queries)} proofs, {len(reuse)} nets reused, "
           f"{unknown} undecided", flush=True)
+
+    # Gates that a net of the new netlist needs copied, with the reuse found
+    copies = {}
+
+    def copy_set(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in copies:
+                stack.pop()
+                continue
+            if current.startswith("1'b") or new.source_key(current) is not None or current in reuse:
+                copies[current] = frozenset()
+                stack.pop()
+                continue
+            name, master, pin, pins = new.gate(current)
+            inputs = [bits[0] for p, bits in pins.items() if p in cells[master]["inputs"] and bits]
+            pending = [n for n in inputs if n not in copies]
+            if pending:
+                stack.extend(pending)
+                continue
+            copies[current] = frozenset().union(*(copies[n] for n in inputs), {current})
+            stack.pop()
+        return copies[net]
+
+    # Where a changed register's new cone is large, keep its old D pin and
+    # select the new value only where the two differ: D = C ? G : D_old.
+    # C is the smallest cube of cut points that holds wherever they differ,
+    # found from a counterexample by single flips and then widened by the
+    # solver; G is a cut point equal to the new D wherever C holds.
+    selects = {}
+    def reusable(net):
+        found, seen, stack = [], set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in reuse and reuse[current][0] != "const":
+                found.append(current)
+            if current.startswith("1'b") or new.source_key(current) is not None:
+                continue
+            name, master, pin, pins = new.gate(current)
+            stack.extend(bits[0] for p, bits in pins.items() if p in cells[master]["inputs"] and bits)
+        return sorted(set(found))
+
+    tried = [name for name in changed if len(copy_set(d_net(new, name))) > args.select_cost]
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        found = list(pool.map(lambda name: find_select(name, new, old, d_net(new, name), d_net(old, name),
+                                                       prover, args.cube_literals, reusable(d_net(new, name))),
+                              tried))
+    for name, result in zip(tried, found):
+        if result is None:
+            continue
+        cube, data = result
+        selects[name] = (cube, data)
+        described = f" {data[0]} ".join(("not " if inverted else "") + term[1] for term, inverted in data[1])
+        report.append(f"register {name}: old D behind a select of {len(cube)} cut points, data {described}, "
+                      f"against {len(copy_set(d_net(new, name)))} gates for the whole cone")
+    print(f"eco patch: {time.time() - started:.0f} s", flush=True)
+    print(f"eco patch: {len(selects)} of {len(tried)} registers with large cones keep their old D behind a select",
+          flush=True)
 
     # Build the patch: new gates and nets, with inverters where a reused net
     # has the other polarity
@@ -696,9 +812,85 @@ def main():
         return output
 
     sys.setrecursionlimit(100000)
+    inverted_nets = {}
+
+    def inverse(net):
+        if net not in inverted_nets:
+            output = new_net()
+            new_instance("INVx1_ASAP7_75t_R", {"A": net, "Y": output}, f"inverse of {net}")
+            inverted_nets[net] = output
+        return inverted_nets[net]
+
+    def source_net(variable):
+        """Net of the database that carries a cut point's value."""
+        kind, rest = variable.split(":", 1)
+        if kind == "state" and rest in registers_added:
+            return inverse(registers_added[rest]["QN"])
+        if kind == "state":
+            pins = old.netlist.instances[rest][1]
+            return inverse(pins["QN"][0]) if "QN" in pins else pins["Q"][0]
+        if kind == "port":
+            return rest
+        if kind == "macro":
+            instance, pin = rest.split("/", 1)
+            bits = pin.split("[")
+            pins = old.netlist.instances[instance][1][bits[0]]
+            bit = int(bits[1][:-1]) if len(bits) > 1 else 0
+            return pins[len(pins) - 1 - bit]
+        raise SystemExit(f"eco patch: cut point {variable} has no net in the database")
+
+    conjunctions = {}
+
+    def conjunction(cube):
+        key = tuple(sorted(cube.items()))
+        if key in conjunctions:
+            return conjunctions[key]
+        terms = []
+        for variable, value in key:
+            if variable.startswith("state:") and variable[6:] in registers_added:
+                output = registers_added[variable[6:]]["QN"]
+                terms.append(inverse(output) if value else output)
+            elif variable.startswith("state:") and "QN" in old.netlist.instances[variable[6:]][1]:
+                output = old.netlist.instances[variable[6:]][1]["QN"][0]
+                terms.append(inverse(output) if value else output)
+            else:
+                output = source_net(variable)
+                terms.append(output if value else inverse(output))
+        gates = {4: "AND4x1_ASAP7_75t_R", 3: "AND3x1_ASAP7_75t_R", 2: "AND2x2_ASAP7_75t_R"}
+        while len(terms) > 1:
+            grouped = []
+            for start in range(0, len(terms), 4):
+                group = terms[start:start + 4]
+                if len(group) == 1:
+                    grouped.append(group[0])
+                    continue
+                output = new_net()
+                new_instance(gates[len(group)], dict(zip("ABCD", group), Y=output), "select of the patch")
+                grouped.append(output)
+            terms = grouped
+        conjunctions[key] = terms[0]
+        return terms[0]
+
     reconnect = []
     for name in changed:
-        target = resolve(d_net(new, name))
+        if name in selects:
+            cube, (operation, parts) = selects[name]
+            select = conjunction(cube)
+            operands = []
+            for (kind, item), inverted in parts:
+                net = source_net(item) if kind == "cut" else resolve(item)
+                operands.append(inverse(net) if inverted else net)
+            if operation == "one":
+                chosen = operands[0]
+            else:
+                chosen = new_net()
+                new_instance("AND2x2_ASAP7_75t_R" if operation == "and" else "OR2x2_ASAP7_75t_R",
+                             {"A": operands[0], "B": operands[1], "Y": chosen}, f"data for {name}")
+            target = new_net()
+            new_instance("AO22x1_ASAP7_75t_R", {"A1": select, "A2": chosen, "B1": inverse(select),
+                                                "B2": d_net(old, name), "Y": target}, f"select for {name}")
+        else:
+            target = resolve(d_net(new, name))
         if target != d_net(old, name):
             reconnect.append({"instance": name, "pin": "D", "net": target})
     flops = []
@@ -788,6 +980,146 @@ def main():
             handle.writelines(f"  {line}\n" for line in report)
     print(f"eco patch: {len(instances)} gates and {len(flops)} registers added, {len(dead)} gates removed, "
           f"{len(reconnect)} D pins reconnected", flush=True)
+
+
+def find_select(name, new, old, new_d, old_d, prover, most, reusable):
+    """Cube of cut points outside which new_d equals old_d, and a cut point equal to new_d inside it."""
+    lines, declared, variables = [], {"true", "false"}, set()
+    prover.cone(new, new_d, lines, declared, variables)
+    prover.cone(old, old_d, lines, declared, variables)
+    names = sorted(variables)
+    process = subprocess.Popen(["z3", "-in", "-smt2"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                               stderr=subprocess.DEVNULL, text=True)
+
+    def send(text):
+        process.stdin.write(text + "\n")
+        process.stdin.flush()
+
+    def check(assertions, model):
+        send("(push 1)")
+        for assertion in assertions:
+            send(f"(assert {assertion})")
+        send("(check-sat)")
+        verdict = process.stdout.readline().strip()
+        values = {}
+        if verdict == "sat" and model:
+            send("(get-value (" + " ".join(names) + "))")
+            text, depth = "", 0
+            while True:
+                line = process.stdout.readline()
+                if not line:
+                    break
+                text += line
+                depth += line.count("(") - line.count(")")
+                if depth <= 0 and text.strip():
+                    break
+            values = {key: value == "true" for key, value in re.findall(r"\|(v:[^|]*)\| (true|false)", text)}
+        send("(pop 1)")
+        return verdict, values
+
+    try:
+        send(f"(set-option :timeout {prover.timeout_ms})")
+        send("(set-option :produce-models true)")
+        for variable in names:
+            send(f"(declare-const {variable} Bool)")
+        for line in lines:
+            send(line)
+        a, b = prover.symbol(new, new_d), prover.symbol(old, old_d)
+        verdict, point = check([f"(not (= {a} {b}))"], True)
+        if verdict != "sat" or not point:
+            return None
+
+        # Keep the cut points whose single flip ends the difference at that point
+        keys = sorted(point)
+        columns = {key: [point[key]] * (len(keys) + 1) for key in keys}
+        for column, key in enumerate(keys, start=1):
+            columns[key][column] = not point[key]
+        width = len(keys) + 1
+        differ = flip_values(new, new_d, columns, width) ^ flip_values(old, old_d, columns, width)
+        if not differ & 1:
+            return None
+        cube = {key[2:]: point[key] for column, key in enumerate(keys, start=1) if not differ >> column & 1}
+
+        # Widen the cube until no difference lies outside it
+        for _ in range(64):
+            if not cube or len(cube) > 4 * most:
+                return None
+            verdict, outside = check([f"(not {cube_term(cube)})", f"(not (= {a} {b}))"], True)
+            if verdict == "unsat":
+                break
+            if verdict != "sat":
+                return None
+            cube = {key: value for key, value in cube.items() if outside.get("v:" + key) == value}
+        else:
+            return None
+        if len(cube) > most:
+            return None
+
+        # Data: one cut point or reused net, or two under an AND or an OR, that
+        # equals the new D wherever the cube holds. Random points inside the
+        # cube pick the candidates, and the solver proves the one taken.
+        condition = cube_term(cube)
+        generator = random.Random(name)
+        width = 256
+        mask = (1 << width) - 1
+        columns = {key: [cube[key[2:]] if key[2:] in cube else generator.random() < 0.5 for _ in range(width)]
+                   for key in keys}
+        values = {}
+        target = flip_values(new, new_d, columns, width, values)
+        terms = []
+        for key in keys:
+            if key[2:] not in cube and key[2:].startswith(("state:", "port:", "macro:")):
+                terms.append((("cut", key[2:]), f"|{key}|",
+                              sum(1 << column for column, bit in enumerate(columns[key]) if bit)))
+        for net in reusable:
+            terms.append((("net", net), prover.symbol(new, net), flip_values(new, net, columns, width, values)))
+        literals = [(term, inverted, f"(not {symbol})" if inverted else symbol, value ^ (mask if inverted else 0))
+                    for term, symbol, value in terms for inverted in (False, True)]
+        options = [("one", (literal[:2],), literal[2]) for literal in literals if literal[3] == target]
+        if not options:
+            for first in range(len(literals)):
+                for second in range(first + 1, len(literals)):
+                    x, y = literals[first], literals[second]
+                    if x[0] == y[0]:
+                        continue
+                    if x[3] & y[3] == target:
+                        options.append(("and", (x[:2], y[:2]), f"(and {x[2]} {y[2]})"))
+                    if x[3] | y[3] == target:
+                        options.append(("or", (x[:2], y[:2]), f"(or {x[2]} {y[2]})"))
+                    if len(options) >= 8:
+                        break
+                if len(options) >= 8:
+                    break
+        for operation, parts, formula in options[:8]:
+            verdict, _ = check([condition, f"(not (= {a} {formula}))"], False)
+            if verdict == "unsat":
+                return cube, (operation, parts)
+        return None
+    finally:
+        process.kill()
+        process.wait()
+
+
+def cube_term(cube):
+    literals = [f"|v:{key}|" if value else f"(not |v:{key}|)" for key, value in sorted(cube.items())]
+    return literals[0] if len(literals) == 1 else "(and " + " ".join(literals) + ")"
+
+
+def flip_values(design, net, columns, width, values=None):
+    """Value of a net over columns of cut point values, keyed as the solver names them."""
+    mask = (1 << width) - 1
+    words = {key: sum(1 << column for column, bit in enumerate(bits) if bit) for key, bits in columns.items()}
+
+    def stimulus(key):
+        if key.startswith("const:"):
+            return mask if key.endswith("1") else 0
+        if key.startswith("state:"):
+            _, name, pin = key.split(":", 2)
+            base = words.get(f"v:state:{name}", 0)
+            return ~base & mask if pin.startswith("QN") else base
+        return words.get(f"v:{key}", 0)
+
+    return design.value(net, stimulus, {} if values is None else values) & mask
 
 
 def word(text):
