@@ -7,7 +7,8 @@ listed. Faults R1 to R9 come from that first review, and R10 to R13 held
 against the plan as first written. R14 and R15 are the two cases of a second
 review that the first answers had left open, R16 is a derivation that
 the RTL did not match, and R17 comes from the review of the smaller outline
-of release 1.1. The specification in :doc:`plan` and :doc:`interface`
+of release 1.1. R18 to R21 come from the review of the functional ECO of
+release 1.2. The specification in :doc:`plan` and :doc:`interface`
 carries every fix below, and you will find the test or run that covers each
 fault in the last column.
 
@@ -225,6 +226,58 @@ fault in the last column.
        floorplans that must fail it, a top routed with no violation, and the
        release run's die and band-utilization figures
        (``runs/outline-recovery.rst``, ``runs/release-1.1.rst``).
+   * - R18
+     - high
+     - Written as ``dropped_room <= requested & token & ~room[rank]`` and
+       ``dropped_credit <= requested & token & room[rank] & ~credit_ok``, the
+       changed registers' fan-in cones reach every lane's token select, the
+       session-table outputs and the earlier lanes' admissions. No register
+       name matches inside them, so about 1,000 gates would be copied onto
+       the one-cycle bucket loop with every existing cell locked.
+     - The count is split one stage after the decision from 1.1 registers:
+       ``dropped_room``, ``admitted_q`` and a new registered copy of the room
+       flags, ``room_q``. A room drop counts as a credit drop where room was
+       free at the lane's rank among ``admitted_q``.
+     - The ECO patch report: no register of the decision cycle changed, 80
+       registers changed and 42 were added, 366 gates added and 80 removed
+       (``runs/functional-eco.rst``), the ECO configuration's goals on cells
+       added and removed, and the ECO top's setup and hold in the release
+       run.
+   * - R19
+     - high
+     - About 45 new flops placed together beside ``u_regs`` and stitched into
+       the nearest chains would lengthen one or two chains by 20 to 35 flops,
+       5% to 8% above chains of 420, against the 2% limit.
+     - Each chain takes at most two new flops: each joins the nearest chain
+       still under that quota, behind a flop of its own clock, with a lockup
+       latch wherever a chain changes clock.
+     - The chain-length check on the ECO top, the scan shift simulation
+       through every chain on the ECO netlist, and the chain map against
+       1.1's in ``runs/functional-eco.rst`` (420 to 421 flops before, 420 to
+       423 after).
+   * - R20
+     - medium
+     - Four single-cell copies a cycle with ``desc_ready`` always high fill
+       staging in two cycles, since the store writes two descriptors a
+       cycle, and then two copies a cycle are dropped for room while the
+       store is nearly empty. A register description that says room means
+       a full store misleads software.
+     - Room is defined as a staging entry at admission, which runs out when
+       the store is full or when more copies end in a cycle than the store
+       writes (:doc:`interface`, Register port).
+     - The bench case of the patched copy with four single-cell copies a
+       cycle and the egress always ready, which checks ``DROPS_ROOM``
+       against the model (@R20@).
+   * - R21
+     - low
+     - At four drops a cycle a counter saturates after about 1.2 s. Release
+       1.1 then reads 0xFFFF_FFFF, while 1.2 can read 0xFFFF_FFF0 and 0x20,
+       whose sum is larger, so a check written from "the sum equals 1.1's
+       count" fails.
+     - The sum holds until either counter saturates or is cleared
+       (:doc:`interface`, Register port).
+     - The reference model's counters, which saturate each counter alone
+       (@R21@).
 
 A bench run is one named run of the top-level testbench
 ``tb/sculpin_mce_tb.sv``. R7 to R9 are covered by timing, power grid and

@@ -69,3 +69,14 @@ LAYOUT_SIGNOFF += $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds $(ECO_NETLIS
 # Hand-off, flat timing, netlist simulations and target checks read the ECO top
 TOP_RESULTS = $(ECO_RESULTS)
 TOP_CONFIG = signoff/sculpin_mce_eco1.toml
+
+# Picture of the ECO top with the patch's cells marked
+ECO_PICTURE_LEFS = $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeram7_64x28 fakeram_256x64,$(KIT)/lef/$(macro).lef) $(LAYOUT)/mce_bank/mce_bank.lef
+
+doc/images/sculpin_mce_eco1.png: scripts/eco_picture.py $(ECO_RESULTS)/final.def $(ECO_RESULTS)/patch.json
+	@mkdir -p $(@D)
+	$(or $(PYTHON_EXE),python3) scripts/eco_picture.py --def $(ECO_RESULTS)/final.def --lef $(ECO_PICTURE_LEFS) \
+	  --patch $(ECO_RESULTS)/patch.json --image $@
+
+eco-layout: doc/images/sculpin_mce_eco1.png
