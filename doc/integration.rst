@@ -46,9 +46,10 @@ for flat timing and for looking inside the block.
      - the nets of the level alone, so the top's file leaves out the
        partitions' insides
    * - constraints
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``,
-       ``LEVEL_mbist.sdc``
-     - one plain SDC file for each mode (see Port budgets)
+     - ``LEVEL_MODE_SS.sdc`` and ``LEVEL_MODE_FF.sdc`` for the modes
+       ``func``, ``shift``, ``capture`` and ``mbist``
+     - one plain SDC file for each mode and sign-off corner (see Port
+       budgets)
    * - scan
      - ``scan_chains.txt`` (top only)
      - the chain map (see Scan)
@@ -230,20 +231,23 @@ Port budgets
 ------------
 
 The input and output budgets of each mode are in :doc:`interface`, section
-Port timing, and the SDC of each mode states them. They count from the clock
-arrival at the block's registers, not from the clock pin. Each budget names
-one register with ``-reference_pin``, the one whose arrival lies nearest the
-mean arrival of its clock at SS and FF on the delivered layout. Read the SDC
-with the netlist and SPEF of the same level, and propagate the clocks, as the
+Port timing, and the SDC of each mode and corner states them. They count
+from the clock arrival at the block's registers, not from the clock pin.
+Each budget names one register with ``-reference_pin``, the one whose
+arrival lies nearest the mean arrival of its clock at that corner on the
+delivered layout. Read the SDC of a corner with that corner's Liberty, the
+netlist and the SPEF of the same level, and propagate the clocks, as the
 file's last line does. The Liberty views include the clock insertion delay,
 so time the chip against the views.
 
 The project's own constraints find that register in each timing session, one
-corner at a time. The hand-off SDC names one register for both corners, and
-timed with it every port slack of both levels lay within 0.79 ps of the
-project's constraints in every mode at SS and FF (tolerance 1.0 ps,
-``runs/handoff-sdc.rst``, measured again in ``runs/release-1.1.rst``). A new layout of the block changes the registers,
-so take the SDC files and the layout from the same hand-off.
+corner at a time, and so does each hand-off SDC. Until release 1.1 one file
+named one register for both corners. On the 1.2 layout the register nearest
+the mean at SS lies on another branch of the tree than the one nearest at
+both corners, and their common path differs by about 1.8 ps, more than the
+comparison's tolerance of 1.0 ps, so each corner now has its own file. A new
+layout of the block changes the registers, so take the SDC files and the
+layout from the same hand-off.
 
 Some pins need more care than the table shows:
 

@@ -21,7 +21,7 @@ $(call handoff_copy,$(1),$(1).v,$(ROUTED_$(1))/final.v)
 $(call handoff_copy,$(1),$(1).spef,$(ROUTED_$(1))/final.spef)
 $(call handoff_copy,$(1),$(1).lef,$(ROUTED_$(1))/$(1).lef)
 $(foreach corner,ss tt ff,$(call handoff_copy,$(1),$(1)_$(corner).lib,$(ROUTED_$(1))/$(1)_$(corner).lib))
-HANDOFF_$(1) += $(foreach mode,$(LAYOUT_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+HANDOFF_$(1) += $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(SDC_CORNERS),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
 endef
 
 $(foreach level,mce_bank sculpin_mce,$(eval $(call handoff_views,$(level))))
@@ -110,13 +110,13 @@ SDC_TIMED_mce_bank = $(LAYOUT)/mce_bank/final.v $(LAYOUT)/mce_bank/final.spef
 SDC_TIMED_sculpin_mce = $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef $(VIEWS_mce_bank)
 
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: flow/handoff_sdc.tcl flow/kit.tcl constraints/$(1)_$(2).sdc $(SDC_TIMED_$(1))
-	@echo "handoff: $(1) $(2) SDC"
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: flow/handoff_sdc.tcl flow/kit.tcl constraints/$(1)_$(2).sdc $(SDC_TIMED_$(1))
+	@echo "handoff: $(1) $(2) $(3) SDC"
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/sdc
-	@DESIGN=$(1) RESULTS=$(ROUTED_$(1)) SDC=constraints/$(1)_$(2).sdc MODE=$(2) OUT=$$@.part \
-	  $(TIMER) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$(2).log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/sdc/$(1)_$(2).log; exit 1; }
-	@grep '^sdc: $(2) ' $(HANDOFF_WORK)/sdc/$(1)_$(2).log
+	@DESIGN=$(1) RESULTS=$(ROUTED_$(1)) SDC=constraints/$(1)_$(2).sdc MODE=$(2) CORNER=$(3) OUT=$$@.part \
+	  $(TIMER) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).log; exit 1; }
+	@grep '^sdc: $(2) ' $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).log
 	@mv $$@.part $$@
 
 endef
@@ -135,18 +135,19 @@ endef
 SDC_PORTS = $(foreach level,mce_bank sculpin_mce,$(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(SDC_CORNERS),\
   $(foreach kind,committed handoff,$(HANDOFF_WORK)/sdc/$(level)_$(mode)_$(corner)_$(kind).tsv))))
 $(foreach level,mce_bank sculpin_mce,$(foreach mode,$(LAYOUT_MODES),\
-  $(eval $(call handoff_sdc,$(level),$(mode))) \
+  $(foreach corner,$(SDC_CORNERS),$(eval $(call handoff_sdc,$(level),$(mode),$(corner)))) \
   $(foreach corner,$(SDC_CORNERS),\
     $(eval $(call port_slack,$(level),$(mode),$(corner),committed,constraints/$(level)_$(mode).sdc)) \
-    $(eval $(call port_slack,$(level),$(mode),$(corner),handoff,$(HANDOFF)/$(level)/$(level)_$(mode).sdc)))))
+    $(eval $(call port_slack,$(level),$(mode),$(corner),handoff,$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))))
 
 # Compare every port and every port group of the sign-off configuration
 sdc_check = python3 scripts/handoff_sdc_check.py --level mce_bank=signoff/mce_bank.toml \
   --level sculpin_mce=$(TOP_CONFIG) --modes $(LAYOUT_MODES) --corners $(SDC_CORNERS) \
-  --tolerance $(SDC_TOLERANCE_PS) --ports $(1)/LEVEL_MODE_CORNER_KIND.tsv --sdc $(2)/LEVEL/LEVEL_MODE.sdc
+  --tolerance $(SDC_TOLERANCE_PS) --ports $(1)/LEVEL_MODE_CORNER_KIND.tsv --sdc $(2)/LEVEL/LEVEL_MODE_CORNER.sdc
 
 $(HANDOFF)/sdc_comparison.txt: scripts/handoff_sdc_check.py $(wildcard signoff/*.toml) $(SDC_PORTS) \
-  $(foreach level,mce_bank sculpin_mce,$(foreach mode,$(LAYOUT_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+  $(foreach level,mce_bank sculpin_mce,$(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(SDC_CORNERS),\
+    $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 	@echo "handoff: hand-off SDC against the committed constraints"
 	@status=0; $(call sdc_check,$(HANDOFF_WORK)/sdc,$(HANDOFF)) --out $@.part \
 	  > $(HANDOFF_WORK)/sdc_check.log 2>&1 || status=$$?; \
@@ -159,8 +160,8 @@ $(HANDOFF)/sdc_comparison.txt: scripts/handoff_sdc_check.py $(wildcard signoff/*
 # script again, in the partition's func mode, and one with the descriptor
 # budget cut by 10 ps, in the top's func mode, timed again at each corner
 SDC_CASES = $(HANDOFF_WORK)/cases/sdc
-SDC_CASE_FILE_sdc_sourced = mce_bank/mce_bank_func.sdc
-SDC_CASE_FILE_sdc_budget = sculpin_mce/sculpin_mce_func.sdc
+SDC_CASE_FILE_sdc_sourced = mce_bank/mce_bank_func_CORNER.sdc
+SDC_CASE_FILE_sdc_budget = sculpin_mce/sculpin_mce_func_CORNER.sdc
 SDC_CASE_TIMED_sdc_sourced =
 SDC_CASE_TIMED_sdc_budget = sculpin_mce func
 
@@ -171,10 +172,11 @@ $(SDC_CASES)/$(1).log: tests/cases/$(1).sed $(HANDOFF)/sdc_comparison.txt flow/p
 	@cp $(HANDOFF_WORK)/sdc/*.tsv $(HANDOFF_WORK)/sdc/*.log $(SDC_CASES)/$(1)/ports
 	@for level in mce_bank sculpin_mce; do mkdir -p $(SDC_CASES)/$(1)/sdc/$$$$level; \
 	  cp $(HANDOFF)/$$$$level/$$$$level_*.sdc $(SDC_CASES)/$(1)/sdc/$$$$level; done
-	@sed -i -f tests/cases/$(1).sed $(SDC_CASES)/$(1)/sdc/$(SDC_CASE_FILE_$(1))
+	@for corner in $(SDC_CORNERS); do \
+	  sed -i -f tests/cases/$(1).sed $(SDC_CASES)/$(1)/sdc/$(subst CORNER,$$$$corner,$(SDC_CASE_FILE_$(1))); done
 	@set -- $(SDC_CASE_TIMED_$(1)); if [ $$$$# = 2 ]; then for corner in $(SDC_CORNERS); do \
 	  out=$(SDC_CASES)/$(1)/ports/$$$$1_$$$$2_$$$${corner}_handoff.tsv; \
-	  DESIGN=$$$$1 RESULTS=$(ROUTED_$(firstword $(SDC_CASE_TIMED_$(1)))) SDC=$(SDC_CASES)/$(1)/sdc/$(SDC_CASE_FILE_$(1)) MODE=$$$$2 CORNER=$$$$corner \
+	  DESIGN=$$$$1 RESULTS=$(ROUTED_$(firstword $(SDC_CASE_TIMED_$(1)))) SDC=$(SDC_CASES)/$(1)/sdc/$(subst CORNER,$$$$corner,$(SDC_CASE_FILE_$(1))) MODE=$$$$2 CORNER=$$$$corner \
 	    OUT=$$$$out $(TIMER) flow/port_slack.tcl > $$$${out%.tsv}.log 2>&1 || { tail -20 $$$${out%.tsv}.log; exit 1; }; \
 	done; fi
 	@if $(call sdc_check,$(SDC_CASES)/$(1)/ports,$(SDC_CASES)/$(1)/sdc) --out $(SDC_CASES)/$(1)/table.txt \
@@ -258,13 +260,18 @@ HANDOFF_REPORTS = $(HANDOFF)/sculpin_mce/scan_chains.txt $(HANDOFF)/sculpin_mce/
 
 # Run the hand-off's timing sessions side by side, each on its own threads
 HANDOFF_JOBS = 3
-HANDOFF_SESSIONS = $(foreach level,mce_bank sculpin_mce,$(foreach mode,$(LAYOUT_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)) \
+HANDOFF_SESSIONS = $(foreach level,mce_bank sculpin_mce,$(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(SDC_CORNERS),\
+    $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc))) \
   $(SDC_PORTS) $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/views_$(mode)_$(corner).log))
 handoff-sessions:
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(HANDOFF_SESSIONS)
 
-.PHONY: handoff-sessions handoff flat-timing
-flat-timing: $(LAYOUT)/mce_bank/flat_timing.txt $(TOP_RESULTS)/flat_timing.txt $(TOP_RESULTS)/flat_vs_signoff.txt
+.PHONY: flat-sessions handoff-sessions handoff flat-timing
+# Run the flat sessions side by side too, each on its own threads
+flat-sessions:
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(FLAT_TABLES_mce_bank) $(FLAT_TABLES_sculpin_mce)
+
+flat-timing: flat-sessions $(LAYOUT)/mce_bank/flat_timing.txt $(TOP_RESULTS)/flat_timing.txt $(TOP_RESULTS)/flat_vs_signoff.txt
 handoff: handoff-sessions $(HANDOFF_mce_bank) $(HANDOFF_sculpin_mce) $(HANDOFF_REPORTS)
 	@cat $(HANDOFF)/checks.txt
 	@failed=$$(grep -c '^FAIL' $(HANDOFF)/checks.txt || true); \

@@ -119,7 +119,7 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--ports", required=True, help="pattern with LEVEL, MODE, CORNER and KIND")
-    parser.add_argument("--sdc", required=True, help="pattern with LEVEL and MODE")
+    parser.add_argument("--sdc", required=True, help="pattern with LEVEL, MODE and CORNER")
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -132,10 +132,10 @@ def main():
         level, config = level_arg.split("=", 1)
         groups = read_groups(config)
         for mode in args.modes:
-            sdc = args.sdc.replace("LEVEL", level).replace("MODE", mode)
-            for problem in check_text(sdc):
-                failures.append(problem)
             for corner in args.corners:
+                sdc = args.sdc.replace("LEVEL", level).replace("MODE", mode).replace("CORNER", corner)
+                for problem in check_text(sdc):
+                    failures.append(problem)
                 tables = {}
                 for kind in ("committed", "handoff"):
                     path = args.ports.replace("LEVEL", level).replace("MODE", mode).replace("CORNER", corner)
