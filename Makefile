@@ -62,6 +62,12 @@ model:
 ci: tools-present
 	@echo "ci: design, bench, coverage and mutants"
 	signoff run signoff/sculpin_mce.toml --only lock,design,bench,coverage,mutants --out build/signoff-sculpin_mce.ci
+	@echo "ci: design and bench of the release 1.2 copy"
+	$(MAKE) eco-copy
+	signoff run signoff/sculpin_mce_eco1.toml --only lock,design,bench --out build/signoff-sculpin_mce_eco1.ci
+	@echo "ci: design and bench of the release 1.2 copy"
+	$(MAKE) eco-copy
+	signoff run signoff/sculpin_mce_eco1.toml --only lock,design,bench --out build/signoff-sculpin_mce_eco1.ci
 	@echo "ci: synthesis"
 	$(MAKE) synth
 	@echo "ci: partition through global placement"
