@@ -65,9 +65,6 @@ ci: tools-present
 	@echo "ci: design and bench of the release 1.2 copy"
 	$(MAKE) eco-copy
 	signoff run signoff/sculpin_mce_eco1.toml --only lock,design,bench --out build/signoff-sculpin_mce_eco1.ci
-	@echo "ci: design and bench of the release 1.2 copy"
-	$(MAKE) eco-copy
-	signoff run signoff/sculpin_mce_eco1.toml --only lock,design,bench --out build/signoff-sculpin_mce_eco1.ci
 	@echo "ci: synthesis"
 	$(MAKE) synth
 	@echo "ci: partition through global placement"

@@ -267,7 +267,8 @@ fault in the last column.
        writes (:doc:`interface`, Register port).
      - The bench case of the patched copy with four single-cell copies a
        cycle and the egress always ready, which checks ``DROPS_ROOM``
-       against the model (@R20@).
+       against the model (case "four copies a cycle" of the drop split in
+       bench run ``limits``, ``eco/tb.patch``).
    * - R21
      - low
      - At four drops a cycle a counter saturates after about 1.2 s. Release
@@ -276,8 +277,10 @@ fault in the last column.
        count" fails.
      - The sum holds until either counter saturates or is cleared
        (:doc:`interface`, Register port).
-     - The reference model's counters, which saturate each counter alone
-       (@R21@).
+     - The reference model's counters, which clip each counter alone, and
+       its sum check, which holds only while neither counter has saturated
+       or been cleared alone (``eco/tb.patch``). No bench run reaches
+       saturation.
 
 A bench run is one named run of the top-level testbench
 ``tb/sculpin_mce_tb.sv``. R7 to R9 are covered by timing, power grid and
