@@ -23,7 +23,11 @@ on no random vector. Registers outside those two instances, which the patch
 does not reach, rest on simulation; the sign-off command's ``equiv`` and
 ``rtl`` checks prove the whole ECO netlist afterwards.
 
-On the 1.2 netlists this finds 80 changed registers and 42 new ones:
+On the 1.2 netlists this finds 80 changed registers and 42 new ones. The
+patched netlist differs from 1.1's in those registers alone; their fan-in
+cones in it hold 3,573 nets, of which 422 were proved equal to nets of the
+routed 1.1 netlist. The ECO adds 366 gates and the 42 flops, and removes 80
+gates:
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +150,32 @@ new flop and no lockup latch is added. 21 chains took two flops each. The
 (6 of 420, 5 of 421, 14 of 422, 7 of 423; ``functional_eco.log``), within
 the 2% limit of 8 flops (design review R19).
 
+Against the 1.1 chain map (``build/layout/sculpin_mce/scan_chains.txt``),
+every chain keeps its 1.1 elements in their 1.1 order. Chains 5, 7, 17 and
+24 to 31 are unchanged. Chains 0 to 4, 6, 8 to 16, 18 to 23 each take two
+new flops: ``drops_credit_count`` bits in 16 of them, ``room_q`` in chains
+19 and 20, ``count_drops_credit`` in 9 and 23, and ``events_drops_credit``
+in 0 and 13.
+
 Sign-off checks on run D
 ------------------------
 
 ``signoff run signoff/sculpin_mce_eco1.toml --only logic,timing`` on the
 working build of run D passed size, structure, frozen, crossings, equiv,
 rtl, parasitics, electrical, slack and corners.
+
+Hand-off SDC
+------------
+
+The first hand-off from run D failed its SDC comparison: 3,261 port
+figures differed by up to 1.84 ps at SS, against the tolerance of 1.0 ps.
+Setup and hold moved together, so the reference time was not the cause.
+The one hand-off SDC of each mode named ``u_regs.errors_count[8]``, the
+register nearest the mean clock arrival at both corners (0.14 ps off at SS,
+0.38 ps at FF), while the project's constraints, timed a corner a session,
+took ``u_admit.end_desc[23]`` at SS and ``u_buckets.g_bucket[27].level[5]``
+at FF. The clock paths that the ports share with those registers differ,
+and so does the pessimism removed. On the 1.1 top the three choices lay
+closer in the tree and the largest difference was 0.79 ps. The hand-off now
+writes one SDC for each mode and corner, resolved at that corner, and the
+comparison reads 0.00 ps; the two bad SDC inputs still fail it.

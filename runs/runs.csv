@@ -46,3 +46,7 @@ release-1.0.1,sculpin_mce,sign-off,65.2,0,5.3,0,0,4443.3,33317,clean checkout of
 outline-recovery,sculpin_mce,routing,35.0,0,10.7,11,0,4431.6,33013,1.1 outline 329.4 x 131.76 um; store between the descriptor macros; global route after repair; overflow of the first global route (4 edges after repair); router's own timer
 release-1.1,mce_bank,sign-off,33.1,0,10.6,0,0,1640.3,9810,clean checkout of 71d7572 with --release; SIGNOFF PASS; IR drop 0.26%; DEF identical to 1.0
 release-1.1,sculpin_mce,sign-off,80.2,0,9.9,11,0,4460.9,33398,clean checkout of 71d7572 with --release; SIGNOFF PASS; IR drop 1.80% and 1.53%; flat 29.4 and 10.6; die 43402 um2; band 35.5%; first global route overflow 11 edges
+functional-eco-A,sculpin_mce_eco1,eco,-18.5,,10.3,242,0,,33765,whole cones; 1453 gates added 1231 removed; new cells at their pins' mean; router's own timer
+functional-eco-B,sculpin_mce_eco1,eco,52.6,0,8.2,0,0,,33765,whole cones; new cells spread by the placer at density 0.5; start cells fixed through repair; sign-off logic and timing passed (+79.5/+8.4 before start cells were kept fixed)
+functional-eco-C,sculpin_mce_eco1,eco,0.3,0,9.6,2,0,,33742,old D behind a select for cones over 30 gates; 366 gates added 80 removed
+functional-eco-D,sculpin_mce_eco1,eco,16.4,0,10.3,1,0,4504.7,33741,as C at density 0.35; the one edge over lies where the 1.1 route overflowed; sign-off logic and timing +41.4/+10.5

@@ -26,11 +26,29 @@ sculpin_mce,core_area_um2,16964.1
 sculpin_mce,die_area_um2,43401.7
 sculpin_mce,excepted_endpoints,10902
 sculpin_mce,exceptions,51
-sculpin_mce,hold_slack_ns,0.005262
+sculpin_mce,hold_slack_ns,0.009887
 sculpin_mce,max_delays_ns,35.111
 sculpin_mce,period_ns,1.111
 sculpin_mce,power_mw,165.051
-sculpin_mce,setup_slack_ns,0.065213
+sculpin_mce,setup_slack_ns,0.080151
 sculpin_mce,synth_cells,26986
-sculpin_mce,timed_endpoints,37084
+sculpin_mce,timed_endpoints,37088
 sculpin_mce,wire_length_um,294118
+sculpin_mce_eco1,bench_cycles,8062
+sculpin_mce_eco1,bench_fill_latency_cycles,4
+sculpin_mce_eco1,bench_lane_cells_per_cycle,4
+sculpin_mce_eco1,bench_release_latency_cycles,7
+sculpin_mce_eco1,bench_slot_fill_pct,100
+sculpin_mce_eco1,cell_area_um2,4504.7
+sculpin_mce_eco1,core_area_um2,16964.1
+sculpin_mce_eco1,die_area_um2,43401.7
+sculpin_mce_eco1,excepted_endpoints,11070
+sculpin_mce_eco1,exceptions,51
+sculpin_mce_eco1,hold_slack_ns,0.010544
+sculpin_mce_eco1,max_delays_ns,35.111
+sculpin_mce_eco1,period_ns,1.111
+sculpin_mce_eco1,power_mw,165.132
+sculpin_mce_eco1,setup_slack_ns,0.041387
+sculpin_mce_eco1,synth_cells,26889
+sculpin_mce_eco1,timed_endpoints,37424
+sculpin_mce_eco1,wire_length_um,298927
