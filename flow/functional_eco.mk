@@ -64,7 +64,7 @@ eco-layout: $(ECO_RESULTS)/final.def
 
 # The release signs off the ECO top beside the 1.1 top
 LAYOUT_ALL += eco-layout
-LAYOUT_SIGNOFF += $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds $(ECO_NETLIST)
+LAYOUT_SIGNOFF += $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds $(ECO_NETLIST) $(ECO_COPY)/design.json
 
 # Hand-off, flat timing, netlist simulations and target checks read the ECO top
 TOP_RESULTS = $(ECO_RESULTS)
