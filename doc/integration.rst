@@ -11,6 +11,14 @@ long edge north. The ports, registers and TAP instructions are specified in
 :doc:`plan`. Figures that depend on the layout are collected in the last
 section, each with the run that measured it.
 
+This is release 1.2, the 1.1 block with a functional ECO that splits the
+drop count: ``DROPS_ROOM`` (0x0006) now counts only drops for want of room,
+and ``DROPS_CREDIT`` (0x0008) is new (:doc:`interface`, Register port).
+Ports, pin shapes, pin order, outline and the place of every cell of the 1.1
+layout are kept, as the ECO's frozen check shows. The netlist, SPEF, GDS,
+timing views, SDC files and chain map are new, and 21 of the 32 chains are
+two flops longer, so take every view from the 1.2 hand-off.
+
 Views
 -----
 
@@ -600,20 +608,21 @@ vendor data:
 Figures of the delivered layout
 -------------------------------
 
-The figures below are those of the release 1.1 layouts, from its release
-run (``runs/release-1.1.rst``). The partition's layout is the one of
-releases 1.0 and 1.0.1; the top's outline is new in 1.1.
+The figures below are those of the release 1.2 layouts, from its release
+build (``runs/release-1.2.rst``), against release 1.1. The partition's
+layout is the one of releases 1.0 to 1.1; the top is the 1.1 layout with
+the functional ECO of 1.2.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 30 20
 
    * - figure
+     - 1.2
      - 1.1
-     - 1.0.1
    * - die, top (um)
      - 329.400 x 131.760
-     - 361.800 x 144.720
+     - the same
    * - die, partition (um)
      - 75.600 x 75.600
      - the same
@@ -621,23 +630,23 @@ releases 1.0 and 1.0.1; the top's outline is new in 1.1.
      - 7 x 3 (11 VDD, 10 VSS)
      - the same
    * - setup / hold slack, top, sign-off (ps)
+     - +41.4 / +10.5
      - +80.2 / +9.9
-     - +65.2 / +5.3
    * - setup / hold slack, partition, sign-off (ps)
      - +33.1 / +10.6
      - +33.1 / +10.6
    * - flat setup / hold slack, all modes and corners (ps)
+     - +24.2 / +10.6
      - +29.4 / +10.6
-     - +29.3 / +6.1 (other port references)
    * - flat hold slack in shift at FF (ps)
+     - +10.82
      - +10.85
-     - +6.1
    * - ``clk`` insertion delay at the top (ps)
      - 299
-     - 295
+     - 299
    * - static IR drop, top, VDD / VSS (limit 2.0%)
      - 1.80% / 1.53%
-     - 1.68% / 1.46%
+     - 1.80% / 1.53%
    * - static IR drop, partition (limit 0.4%)
      - 0.26%
      - 0.26%
@@ -645,5 +654,5 @@ releases 1.0 and 1.0.1; the top's outline is new in 1.1.
      - 165.1 / 34.3
      - 165.1 / 34.3
    * - flops a chain
-     - 420 to 421
+     - 420 to 423
      - 420 to 421

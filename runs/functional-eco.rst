@@ -162,7 +162,17 @@ Sign-off checks on run D
 
 ``signoff run signoff/sculpin_mce_eco1.toml --only logic,timing`` on the
 working build of run D passed size, structure, frozen, crossings, equiv,
-rtl, parasitics, electrical, slack and corners.
+rtl, parasitics, electrical, slack and corners, with setup +41.4 ps and
+hold +10.5 ps. The release build laid the same ECO top (DEF sha1
+``a042ad77...``) and gave SIGNOFF PASS with ``--release``
+(``runs/release-1.2.rst``). Its frozen figures are 423 cells added (the
+patch's 408 and 15 repair buffers), 80 removed, 0 resized, 0 moved and 1,047
+nets rerouted, against goals of at most 450, 80, 0 and 1,250: the patch's
+cells with one buffer for each new flop, the patch's sweep, and the
+nets that the patch touches (408 new, 202 of the 1.1 netlist that its
+gates read, 80 old D nets, and the scan, clock and enable nets of the new
+flops, about 850) with a fifth more for the neighbours that the router
+takes up again.
 
 Hand-off SDC
 ------------
