@@ -284,6 +284,7 @@ class Design:
         self.loads = defaultdict(list)
         self.sources = {}
         self.registers = {}
+        self.spares = 0
         for name in netlist.order:
             master, pins = netlist.instances[name]
             cell = cells.get(master)
@@ -300,7 +301,11 @@ class Design:
                         self.driver[net] = (name, pin, len(bits) - 1 - index)
                     else:
                         self.loads[net].append((name, pin))
-            if cell["sequential"] and "D" in pins:
+            # Spare flops of a routed database stand in no synthesized
+            # netlist, so they are left out of the matching
+            if name.startswith("spare_"):
+                self.spares += 1
+            elif cell["sequential"] and "D" in pins:
                 self.registers[name] = master
         for port, (kind, width) in netlist.ports.items():
             bits = netlist.bits([port]) if width else [port]
@@ -479,13 +484,27 @@ class Prover:
         """Each query is a list of (design, net) and a relation over their symbols, which must hold.
 
         Where models is a list, a counterexample of each failed query is appended to it."""
+        verdicts = self.run_solver(queries, models, self.timeout_ms)
+        # The solver's time-out counts wall time, so a loaded machine leaves
+        # some queries unknown that an idle one decides, and the patch would
+        # follow the load. Those are asked again with ten times the time.
+        retry = [index for index, verdict in enumerate(verdicts) if verdict == "unknown"]
+        if retry:
+            answers = self.run_solver([queries[index] for index in retry], models, 10 * self.timeout_ms)
+            for index, verdict in zip(retry, answers):
+                verdicts[index] = verdict
+            print(f"eco patch: {len(retry)} queries asked again after a time-out, "
+                  f"{answers.count('unknown')} still undecided", flush=True)
+        return verdicts
+
+    def run_solver(self, queries, models, timeout_ms):
         if not queries:
             return []
         jobs = min(self.jobs, len(queries))
         chunks = [queries[start::jobs] for start in range(jobs)]
         running = []
         for chunk in chunks:
-            script = [f"(set-option :timeout {self.timeout_ms})"]
+            script = [f"(set-option :timeout {timeout_ms})"]
             if models is not None:
                 script.append("(set-option :produce-models true)")
             for pairs, pattern in chunk:
@@ -550,6 +569,8 @@ def main():
     new = Design(Netlist(args.new), cells, "new")
     print(f"eco patch: old netlist {len(old.netlist.instances)} instances, {len(old.registers)} registers; "
           f"new netlist {len(new.netlist.instances)} instances, {len(new.registers)} registers", flush=True)
+    print(f"eco patch: {old.spares} spare cells of the old netlist and {new.spares} of the new left out "
+          f"of the register matching", flush=True)
     prover = Prover((old, new), args.timeout_ms, args.jobs)
     stimulus = make_stimulus(1)
     report = []
@@ -1018,7 +1039,8 @@ def find_select(name, new, old, new_d, old_d, prover, most, reusable):
         return verdict, values
 
     try:
-        send(f"(set-option :timeout {prover.timeout_ms})")
+        # Wall time again: a generous limit keeps the select off the load
+        send(f"(set-option :timeout {10 * prover.timeout_ms})")
         send("(set-option :produce-models true)")
         for variable in names:
             send(f"(declare-const {variable} Bool)")
