@@ -20,12 +20,13 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
 include sim/sim.mk
+include sim/spares.mk
 
 # Inputs of the early sign-off run: a placed layout where the flow gives one
 EARLY_INPUT_mce_bank ?= build/synth/mce_bank/netlist.v
 EARLY_INPUT_sculpin_mce ?= build/synth/sculpin_mce/netlist.v
 
-.PHONY: all synth equiv early signoff ci clean model cases
+.PHONY: all synth equiv early signoff signoff-1.2 ci clean model cases
 
 all: synth equiv $(LAYOUT_ALL)
 
@@ -41,18 +42,24 @@ build/signoff-%.early.log: $$(EARLY_INPUT_$$*) signoff/%.toml $$(wildcard constr
 	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff-$*.early 2>&1 | tee $@.part
 	@mv $@.part $@
 
-# Full sign-off, partition first. SIGNOFF_FLAGS=--release gives the release run.
+# Full sign-off of release 1.3, partition first. SIGNOFF_FLAGS=--release
+# gives the release run.
 SIGNOFF_FLAGS ?=
 signoff: $(LAYOUT_SIGNOFF) $(LAYOUT)/sculpin_mce/ir_estimate.log
 	python3 scripts/power_sources.py check $(LAYOUT)/sculpin_mce/power_sources.toml signoff/sculpin_mce.common.toml
 	python3 scripts/eco_frozen.py check $(ECO_RESULTS)/patch.json signoff/sculpin_mce_eco1.toml
-	$(MAKE) sim-netlist sim-skid checks flat-timing cases
+	$(MAKE) sim-netlist sim-skid checks flat-timing cases spares-rederive
+	signoff run signoff/mce_bank_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank_eco2.log
+	signoff run signoff/sculpin_mce_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_eco2.log
+
+# Sign-off of the 1.1 and 1.2 configurations on their own databases
+signoff-1.2: $(filter-out flat-timing handoff,$(LAYOUT_SIGNOFF_1_2))
 	signoff run signoff/mce_bank.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank.log
 	signoff run signoff/sculpin_mce.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce.log
 	signoff run signoff/sculpin_mce_eco1.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_eco1.log
 
 # Bad inputs that the project's own checks must reject
-cases: checks-cases handoff-cases sim-skid-case floorplan-cases flat-cases
+cases: checks-cases handoff-cases sim-skid-case floorplan-cases flat-cases spare-cases
 
 # Reference-count models, outside CI
 model:
@@ -85,4 +92,7 @@ clean:
 # hand-off and the netlist runs have read the earlier folder by then
 ifneq ($(HANDOFF_RESULTS),$(TOP_RESULTS))
 $(error TOP_RESULTS is set to $(TOP_RESULTS) after flow/handoff.mk has read $(HANDOFF_RESULTS))
+endif
+ifneq ($(HANDOFF_BANK),$(BANK_RESULTS))
+$(error BANK_RESULTS is set to $(BANK_RESULTS) after flow/handoff.mk has read $(HANDOFF_BANK))
 endif

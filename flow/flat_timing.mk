@@ -8,9 +8,9 @@
 # with its views and writes them into the constraints that the flat session
 # reads.
 FLAT_CORNERS = SS FF
-FLAT_WORK_mce_bank = $(LAYOUT)/mce_bank/flat
+FLAT_WORK_mce_bank = $(BANK_RESULTS)/flat
 FLAT_WORK_sculpin_mce = $(TOP_RESULTS)/flat
-FLAT_NETLISTS_mce_bank = $(LAYOUT)/mce_bank/final.v $(LAYOUT)/mce_bank/final.spef
+FLAT_NETLISTS_mce_bank = $(BANK_RESULTS)/final.v $(BANK_RESULTS)/final.spef
 FLAT_NETLISTS_sculpin_mce = $(FLAT_NETLISTS_mce_bank) $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef
 
 # OpenROAD links a netlist flat, so read_spef -path finds no partition, and

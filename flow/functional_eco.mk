@@ -58,6 +58,8 @@ $(eval $(call eco_stage,eco_shift,flow/eco_shift.tcl flow/eco.tcl $(TIMED_COMMON
 $(eval $(call eco_stage,final,flow/final.tcl $(TIMED_COMMON) $(ECO_RESULTS)/11_eco.odb $(TIMED_EXTRA_sculpin_mce),\
   final.odb final.def final.v final.spef))
 
+$(eval $(call layout_views,sculpin_mce,$(ECO_RESULTS)))
+
 .PHONY: eco-patch eco-layout
 eco-patch: $(ECO_RESULTS)/patch.tcl
 eco-layout: $(ECO_RESULTS)/final.def

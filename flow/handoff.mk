@@ -1,10 +1,7 @@
 # Hand-off
 
-# Views and GDS of the top under hand-off, where it is not the one that the
-# top's own stages route
-ifneq ($(TOP_RESULTS),$(LAYOUT)/sculpin_mce)
-$(eval $(call layout_views,sculpin_mce,$(TOP_RESULTS)))
-endif
+# Views of the partition under hand-off
+BANK_VIEWS = $(BANK_RESULTS)/mce_bank.lef $(foreach corner,ss tt ff,$(BANK_RESULTS)/mce_bank_$(corner).lib)
 
 define handoff_copy
 $(HANDOFF)/$(1)/$(2): $(3)
@@ -40,10 +37,10 @@ include flow/route_trial.mk
 # Scan chain map, partition segments first, with the lengths checked
 # against the chain length check and the stitch record
 $(HANDOFF_WORK)/mce_bank_segments.txt: scripts/scan_chain_map.tcl scripts/check_common.tcl flow/scan_common.tcl \
-  $(LAYOUT)/mce_bank/final.odb
+  $(BANK_RESULTS)/final.odb
 	@echo "handoff: mce_bank scan segments"
 	@mkdir -p $(@D)
-	@LEVEL=mce_bank CHECK_DB=$(LAYOUT)/mce_bank/final.odb SUMMARY=$@.part \
+	@LEVEL=mce_bank CHECK_DB=$(BANK_RESULTS)/final.odb SUMMARY=$@.part \
 	  $(PNR) -exit -threads $(HANDOFF_THREADS) scripts/scan_chain_map.tcl > $(HANDOFF_WORK)/mce_bank_segments.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/mce_bank_segments.log; exit 1; }
 	@mv $@.part $@
@@ -76,7 +73,7 @@ $(HANDOFF)/sculpin_mce/tap_instructions.txt: scripts/tap_instructions.py $(TAP_R
 # against flat timing
 define view_timing
 $(HANDOFF_WORK)/views_$(1)_$(2).log: flow/view_timing.tcl flow/kit.tcl $(TOP_RESULTS)/final.v \
-  $(TOP_RESULTS)/final.spef $(VIEWS_mce_bank) constraints/sculpin_mce_$(1).sdc
+  $(TOP_RESULTS)/final.spef $(BANK_VIEWS) constraints/sculpin_mce_$(1).sdc
 	@echo "handoff: sculpin_mce timing through views $(1) $(2)"
 	@mkdir -p $$(@D)
 	@DESIGN=sculpin_mce RESULTS=$(TOP_RESULTS) SDC=constraints/sculpin_mce_$(1).sdc MODE=$(1) CORNER=$(2) \
@@ -106,8 +103,8 @@ $(HANDOFF)/sculpin_mce/abstract_vs_flat.txt: scripts/abstract_vs_flat.py $(TOP_R
 SDC_CORNERS = SS FF
 SDC_TOLERANCE_PS = 1.0
 TIMER = $(OPENROAD) -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
-SDC_TIMED_mce_bank = $(LAYOUT)/mce_bank/final.v $(LAYOUT)/mce_bank/final.spef
-SDC_TIMED_sculpin_mce = $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef $(VIEWS_mce_bank)
+SDC_TIMED_mce_bank = $(BANK_RESULTS)/final.v $(BANK_RESULTS)/final.spef
+SDC_TIMED_sculpin_mce = $(TOP_RESULTS)/final.v $(TOP_RESULTS)/final.spef $(BANK_VIEWS)
 
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: flow/handoff_sdc.tcl flow/kit.tcl constraints/$(1)_$(2).sdc $(SDC_TIMED_$(1))
@@ -141,7 +138,7 @@ $(foreach level,mce_bank sculpin_mce,$(foreach mode,$(LAYOUT_MODES),\
     $(eval $(call port_slack,$(level),$(mode),$(corner),handoff,$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))))
 
 # Compare every port and every port group of the sign-off configuration
-sdc_check = python3 scripts/handoff_sdc_check.py --level mce_bank=signoff/mce_bank.toml \
+sdc_check = python3 scripts/handoff_sdc_check.py --level mce_bank=$(BANK_CONFIG) \
   --level sculpin_mce=$(TOP_CONFIG) --modes $(LAYOUT_MODES) --corners $(SDC_CORNERS) \
   --tolerance $(SDC_TOLERANCE_PS) --ports $(1)/LEVEL_MODE_CORNER_KIND.tsv --sdc $(2)/LEVEL/LEVEL_MODE_CORNER.sdc
 
@@ -230,12 +227,12 @@ $(foreach level,mce_bank sculpin_mce,$(eval $(call view_checks,$(level))))
 
 # The merged GDS of the top
 $(HANDOFF_WORK)/gds.txt: scripts/check_gds.py $(TOP_RESULTS)/final.gds $(TOP_RESULTS)/final.def \
-  $(LAYOUT)/mce_bank/final.gds $(LAYOUT)/mce_bank/final.def
+  $(BANK_RESULTS)/final.gds $(BANK_RESULTS)/final.def
 	@echo "handoff: sculpin_mce merged GDS"
 	@mkdir -p $(@D)
 	@$(KLAYOUT_PYTHON) scripts/check_gds.py --gds $(TOP_RESULTS)/final.gds --top sculpin_mce \
-	  --def $(TOP_RESULTS)/final.def --partition mce_bank --partition-gds $(LAYOUT)/mce_bank/final.gds \
-	  --partition-def $(LAYOUT)/mce_bank/final.def --out $@.part
+	  --def $(TOP_RESULTS)/final.def --partition mce_bank --partition-gds $(BANK_RESULTS)/final.gds \
+	  --partition-def $(BANK_RESULTS)/final.def --out $@.part
 	@mv $@.part $@
 
 # Gather the verdicts. The file is kept when a check fails, and the
@@ -271,12 +268,13 @@ handoff-sessions:
 flat-sessions:
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(FLAT_TABLES_mce_bank) $(FLAT_TABLES_sculpin_mce)
 
-flat-timing: flat-sessions $(LAYOUT)/mce_bank/flat_timing.txt $(TOP_RESULTS)/flat_timing.txt $(TOP_RESULTS)/flat_vs_signoff.txt
+flat-timing: flat-sessions $(BANK_RESULTS)/flat_timing.txt $(TOP_RESULTS)/flat_timing.txt $(TOP_RESULTS)/flat_vs_signoff.txt
 handoff: handoff-sessions $(HANDOFF_mce_bank) $(HANDOFF_sculpin_mce) $(HANDOFF_REPORTS)
 	@cat $(HANDOFF)/checks.txt
 	@failed=$$(grep -c '^FAIL' $(HANDOFF)/checks.txt || true); \
 	  if [ "$$failed" != 0 ]; then echo "handoff: $$failed checks failed"; exit 1; fi
 	@echo "handoff: every check passed"
 
-# The rules above read TOP_RESULTS as it stands here
+# The rules above read TOP_RESULTS and BANK_RESULTS as they stand here
 HANDOFF_RESULTS := $(TOP_RESULTS)
+HANDOFF_BANK := $(BANK_RESULTS)

@@ -21,9 +21,11 @@ LAYOUT_MODES = func shift capture mbist
 # every one of them.
 TOP_RESULTS = $(LAYOUT)/sculpin_mce
 TOP_CONFIG = signoff/sculpin_mce.toml
+BANK_RESULTS = $(LAYOUT)/mce_bank
+BANK_CONFIG = signoff/mce_bank.toml
 
 # Routed folder of each level
-ROUTED_mce_bank = $(LAYOUT)/mce_bank
+ROUTED_mce_bank = $(BANK_RESULTS)
 ROUTED_sculpin_mce = $(TOP_RESULTS)
 
 # The top places the partition from its routed abstract, times it by its
@@ -71,9 +73,11 @@ $(addprefix $(LAYOUT)/$(1)/,$(4)) &: $(LAYOUT)/$(1)/$(2).sums
 	$$(call layout_run,$(1),$(2),$(or $(5),$(LAYOUT_SDC_$(1))))
 endef
 
-# Abstract and timing views of a routed level, and its GDS: level, folder.
-# The views come one corner a session, from constraints without the driving
-# cell, which the view would count into every clock arc.
+# Abstract and timing views of a routed level, and its GDS: level, folder,
+# and for a top the partition's GDS and the LEFs of the merge where they
+# are not the 1.1 partition's. The views come one corner a session, from
+# constraints without the driving cell, which the view would count into
+# every clock arc.
 define layout_views
 $(2)/views.sdc: $(LAYOUT_SDC_$(1))
 	@mkdir -p $$(@D)
@@ -87,21 +91,21 @@ $(2)/$(1).lef $(foreach corner,ss tt ff,$(2)/$(1)_$(corner).lib) &: $(2)/final.o
 
 # Merge the cells' layouts into the routed DEF. The technology file finds
 # its LEFs from the DEF's folder.
-$(2)/klayout.lyt: $(KLAYOUT_LEFS_$(1))
+$(2)/klayout.lyt: $(or $(4),$(KLAYOUT_LEFS_$(1)))
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-	  --output $$@ --lef-files $(KLAYOUT_LEFS_$(1)) --reference-dir $(2)
+	  --output $$@ --lef-files $(or $(4),$(KLAYOUT_LEFS_$(1))) --reference-dir $(2)
 
 # KLayout stamps the GDS with the time it is written, so it is written again
 # only when its inputs' content changes. The top's sign-off asks that the
 # partition's GDS be the very file that its own run judged.
-$(2)/gds.sums: FORCE $(2)/final.def $(2)/klayout.lyt $(GDS_EXTRA_$(1))
+$(2)/gds.sums: FORCE $(2)/final.def $(2)/klayout.lyt $(or $(3),$(GDS_EXTRA_$(1)))
 	@sha1sum $$(filter-out FORCE,$$^) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(2)/final.gds: $(2)/gds.sums
 	@echo "layout: $(1) GDS$(if $(filter-out $(LAYOUT)/$(1),$(2)), in $(2))"
 	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
-	  -rd in_files="$(GDS_CELLS) $(GDS_EXTRA_$(1))" -rd seal_file= -rd out_file=$(2)/final_part.gds \
+	  -rd in_files="$(GDS_CELLS) $(or $(3),$(GDS_EXTRA_$(1)))" -rd seal_file= -rd out_file=$(2)/final_part.gds \
 	  -rd tech_file=$(2)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1 \
 	  || { tail -20 $(2)/gds.log; exit 1; }
@@ -212,3 +216,4 @@ EARLY_INPUT_mce_bank = $(LAYOUT)/mce_bank/6_place.def
 EQUIV_NETLIST_mce_bank = $(LAYOUT)/mce_bank/6_place.v
 
 include flow/functional_eco.mk
+include flow/spares.mk

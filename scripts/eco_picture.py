@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of a routed top with the cells of its functional ECO marked."""
+"""Picture of a routed level with the cells of an ECO marked."""
 
 import argparse
 import re
@@ -22,15 +22,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--patch", required=True, help="the ECO's patch, for its new cells and flops")
+    marked = parser.add_mutually_exclusive_group(required=True)
+    marked.add_argument("--patch", help="a functional ECO's patch, for its new cells and flops")
+    marked.add_argument("--prefix", help="the name prefix of the cells to mark, such as spare_")
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int, default=1400)
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
-    with open(args.patch) as handle:
-        text = handle.read()
-    added = set(re.findall(r'"name": "([^"]+)"', text))
+    added = set()
+    if args.patch:
+        with open(args.patch) as handle:
+            added = set(re.findall(r'"name": "([^"]+)"', handle.read()))
     with open(args.def_file) as handle:
         def_text = handle.read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
@@ -52,7 +55,8 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         bare = name.replace("\\", "")
-        kind = "eco" if bare in added else ("block" if width * height > 50 else "cell")
+        marked = bare in added or (args.prefix and bare.startswith(args.prefix))
+        kind = "eco" if marked else ("block" if width * height > 50 else "cell")
         if master.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
         box = db.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
@@ -78,7 +82,7 @@ def main():
     view.zoom_fit()
     height = round(args.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(args.image, args.width, height)
-    print(f"picture: {counts['eco']} ECO cells of {counts['cell'] + counts['eco']} drawn, "
+    print(f"picture: {counts['eco']} marked cells of {counts['cell'] + counts['eco']} drawn, "
           f"{counts['block']} partitions and memories, in {args.image}")
 
 

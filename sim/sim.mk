@@ -5,9 +5,9 @@ CHECK_BUILD ?= build/checks
 
 # Netlists, chain map and databases under test: the routed ones
 SIM_NETLIST_sculpin_mce ?= $(TOP_RESULTS)/final.v
-SIM_NETLIST_mce_bank ?= build/layout/mce_bank/final.v
+SIM_NETLIST_mce_bank ?= $(BANK_RESULTS)/final.v
 SIM_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
-CHECK_DB_mce_bank ?= build/layout/mce_bank/final.odb
+CHECK_DB_mce_bank ?= $(BANK_RESULTS)/final.odb
 CHECK_DB_sculpin_mce ?= $(TOP_RESULTS)/final.odb
 
 SIM_MODELS = rtl/models/fakeram7_64x28.v rtl/models/fakeram_256x64.v rtl/models/fakeregfile_128x64.v
@@ -98,7 +98,7 @@ checks: $(foreach check,$(CHECKS),$(CHECK_BUILD)/$(check).log) $(CHECK_BUILD)/ba
 $(CHECK_BUILD)/cases/%.odb: tests/cases/%.tcl $(CHECK_DB_mce_bank)
 	@echo "check: bad input $*"
 	@mkdir -p $(@D)
-	@DESIGN=mce_bank RESULTS=build/layout/mce_bank SDC=constraints/mce_bank_func.sdc \
+	@DESIGN=mce_bank RESULTS=$(BANK_RESULTS) SDC=constraints/mce_bank_func.sdc \
 	  CASE_INPUT=$(CHECK_DB_mce_bank) CASE_OUTPUT=$@ $(PNR) -exit $< > $(@D)/$*.log 2>&1 \
 	  || { cat $(@D)/$*.log; exit 1; }
 	@grep '^case:' $(@D)/$*.log
