@@ -60,17 +60,58 @@ if {![info exists ::env(PARTITION_SUMMARY)]} {
   }
 }
 
-# Every scan flop of this level must sit on a chain
-set loose 0
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
-    incr loose
-    if {$loose <= 5} {
-      puts "check: [$inst getName] is on no chain"
+# Tell a spare flop by its name and by D, SI and SE on one spare tie net
+# that a tie-low cell drives
+proc spare_flop {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set nets [lsort -unique [lmap pin {D SI SE} {
+    set iterm [$inst findITerm $pin]
+    expr {[is_null $iterm] || [is_null [$iterm getNet]] ? "" : [[$iterm getNet] getName]}
+  }]]
+  if {[llength $nets] != 1 || ![regexp {^spare_\w+_tie$} [lindex $nets 0]]} {
+    return 0
+  }
+  set drivers {}
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[[$iterm getInst] getMaster] getName]
     }
   }
+  expr {[llength $drivers] == 1 && [string match TIELO* [lindex $drivers 0]]}
 }
-judge "chained $level" [expr {$loose == 0}] "$loose scan flops on no chain"
+
+# Every scan flop of this level must sit on a chain. Spare flops are kept
+# off the chains, so that chain lengths and the chain map stay those of
+# release 1.2, and are listed instead.
+set loose 0
+set spares 0
+set chained_spares 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[dict exists $chained [$inst getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+      incr chained_spares
+      puts "check: [$inst getName] is a spare flop on a chain"
+    }
+    continue
+  }
+  if {[spare_flop $inst]} {
+    incr spares
+    puts "check: [$inst getName] is on no chain: a spare flop, its D, SI and SE tied low, kept out of the chains so that chain lengths and the chain map stay those of release 1.2"
+    continue
+  }
+  incr loose
+  if {$loose <= 5} {
+    puts "check: [$inst getName] is on no chain"
+  }
+}
+figure spare_flops_unchained_$level $spares
+judge "chained $level" [expr {$loose == 0 && $chained_spares == 0}] \
+  "$loose scan flops on no chain, $spares spare flops left off, $chained_spares on a chain"
 
 write_summary $summary
 set shortest [tcl::mathfunc::min {*}$lengths]
