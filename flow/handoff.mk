@@ -23,6 +23,11 @@ endef
 
 $(foreach level,mce_bank sculpin_mce,$(eval $(call handoff_views,$(level))))
 
+# The spare clusters of each level, where it has them
+ifdef SPARE_LAYOUT
+$(foreach level,mce_bank sculpin_mce,$(eval $(call handoff_copy,$(level),spares.txt,$(ROUTED_$(level))/spares.txt)))
+endif
+
 # Hand-off reports and checks. Each tool session runs on at most four
 # threads, beside the other jobs on the machine.
 HANDOFF_THREADS = 4

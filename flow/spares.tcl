@@ -23,6 +23,8 @@ lassign [dict get $grid $design] columns grid_rows
 set reach 20.0
 set placement_margin 2.0
 set cluster_spread 2.0
+set stub_limit 20.0
+set clock_buffers {}
 
 # Keep the start: master and place of every instance
 set before {}
@@ -477,11 +479,53 @@ proc add_flop {index clock} {
   if {$best eq ""} {
     error "spares: every ungated leaf net of $clock already holds a spare flop"
   }
-  dict set ::used_leaves $best [$inst getName]
-  [$inst findITerm CLK] connect [dict get $::leaves $clock $best net]
-  dict lappend cluster flops [list $inst $clock $best $best_distance $x $y]
+  set leaf_net [dict get $::leaves $clock $best net]
+  dict set ::used_leaves $best $leaf_net
   dict lappend cluster cells $inst
   lappend ::added $inst
+
+  # A long stub would slow the leaf's edge at every flop on it, so a far
+  # flop takes its clock through a buffer placed beside the leaf's nearest
+  # flop, which the leaf sees as one pin
+  if {$best_distance > $::stub_limit} {
+    set nearest ""
+    set nearest_distance Inf
+    foreach sink [dict get $::leaves $clock $best sinks] {
+      set d [distance $x $y {*}$sink]
+      if {$d < $nearest_distance} {
+        set nearest $sink
+        set nearest_distance $d
+      }
+    }
+    lassign $nearest sx sy
+    set buffer_group ""
+    foreach entry $::regions {
+      lassign $entry region_group boxes
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$sx * $::dbu >= $bx0 && $sx * $::dbu < $bx1 && $sy * $::dbu >= $by0 && $sy * $::dbu < $by1} {
+          set buffer_group $region_group
+        }
+      }
+    }
+    set buffer [odb::dbInst_create $::block [spare_master BUFx4] sparebuf_${name}_$n]
+    if {$buffer_group ne ""} {
+      $buffer_group addInst $buffer
+    }
+    place_near $buffer $sx $sy $buffer_group
+    set stub [odb::dbNet_create $::block sparebuf_${name}_$n]
+    $stub setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $stub
+    [$inst findITerm CLK] connect $stub
+    $buffer setDoNotTouch 1
+    lappend ::added $buffer
+    lappend ::clock_buffers $buffer
+    set best "$best+[$buffer getName]"
+  } else {
+    [$inst findITerm CLK] connect $leaf_net
+  }
+  dict lappend cluster flops [list $inst $clock $best $best_distance $x $y]
   lset ::clusters $index $cluster
 }
 
@@ -661,7 +705,7 @@ close $handle
 dict for {cell count} $type_counts {
   puts "spares: $count $cell"
 }
-puts "spares: [llength $clusters] clusters, [llength $added] cells, $flop_count spare flops, [dict size $used_leaves] leaf nets"
+puts "spares: [llength $clusters] clusters, [llength $added] cells, $flop_count spare flops, [dict size $used_leaves] leaf nets, [llength $clock_buffers] of them through a buffer"
 
 # Count what moved, and route the tie nets and the leaf nets again
 set moved 0
@@ -676,15 +720,14 @@ if {$moved} {
   error "spares: $moved cells of the start moved"
 }
 set touched 0
-dict for {leaf inst} $used_leaves {
-  set net [[[$block findInst $inst] findITerm CLK] getNet]
+dict for {leaf net} $used_leaves {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   incr touched
 }
-puts "spares: no cell of the start moved, [expr {$touched + [llength $tie_nets]}] nets to route"
+puts "spares: no cell of the start moved, [expr {$touched + [llength $tie_nets] + [llength $clock_buffers]}] nets to route"
 global_route -end_incremental -congestion_iterations 50 -congestion_report_file $results/spares_congestion.rpt
 
 set top_layer [expr {$design eq "mce_bank" ? "M5" : "M7"}]

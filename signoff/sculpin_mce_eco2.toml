@@ -12,12 +12,13 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # Spare targets, derived in runs/spare-cells.rst: fifty-one clusters of
-# thirteen cells and seven more spare flops for reg_clk and tck, nothing
-# of the start removed, resized or moved
+# thirteen cells, seven more spare flops for reg_clk and tck and sixteen
+# clock buffers for the spare flops far from a leaf, nothing of the start
+# removed, resized or moved
 [[goal]]
 figure = "cells_added"
-min = 670
-max = 670
+min = 686
+max = 686
 
 [[goal]]
 figure = "cells_removed"
@@ -33,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 218
+max = 250
 
 # Against the routed 1.2 top
 [frozen]
