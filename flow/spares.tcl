@@ -513,7 +513,7 @@ proc add_flop {index clock} {
       $buffer_group addInst $buffer
     }
     place_near $buffer $sx $sy $buffer_group
-    set stub [odb::dbNet_create $::block sparebuf_${name}_$n]
+    set stub [odb::dbNet_create $::block sparebuf_${name}_${n}_clock]
     $stub setSigType CLOCK
     [$buffer findITerm A] connect $leaf_net
     [$buffer findITerm Y] connect $stub
