@@ -16,6 +16,23 @@ mce_bank,setup_slack_ns,0.033129
 mce_bank,synth_cells,8631
 mce_bank,timed_endpoints,22408
 mce_bank,wire_length_um,53962.8
+mce_bank_eco2,bench_cycles,7997
+mce_bank_eco2,bench_fill_latency_cycles,4
+mce_bank_eco2,bench_lane_cells_per_cycle,4
+mce_bank_eco2,bench_release_latency_cycles,7
+mce_bank_eco2,bench_slot_fill_pct,100
+mce_bank_eco2,cell_area_um2,1661.07
+mce_bank_eco2,core_area_um2,5393.43
+mce_bank_eco2,die_area_um2,5715.36
+mce_bank_eco2,excepted_endpoints,24
+mce_bank_eco2,exceptions,11
+mce_bank_eco2,hold_slack_ns,0.010571
+mce_bank_eco2,period_ns,1.111
+mce_bank_eco2,power_mw,34.3029
+mce_bank_eco2,setup_slack_ns,0.033128
+mce_bank_eco2,synth_cells,8631
+mce_bank_eco2,timed_endpoints,22408
+mce_bank_eco2,wire_length_um,54113.7
 sculpin_mce,bench_cycles,7997
 sculpin_mce,bench_fill_latency_cycles,4
 sculpin_mce,bench_lane_cells_per_cycle,4
@@ -52,3 +69,21 @@ sculpin_mce_eco1,setup_slack_ns,0.041387
 sculpin_mce_eco1,synth_cells,26889
 sculpin_mce_eco1,timed_endpoints,37424
 sculpin_mce_eco1,wire_length_um,298927
+sculpin_mce_eco2,bench_cycles,8062
+sculpin_mce_eco2,bench_fill_latency_cycles,4
+sculpin_mce_eco2,bench_lane_cells_per_cycle,4
+sculpin_mce_eco2,bench_release_latency_cycles,7
+sculpin_mce_eco2,bench_slot_fill_pct,100
+sculpin_mce_eco2,cell_area_um2,4575.06
+sculpin_mce_eco2,core_area_um2,16964.1
+sculpin_mce_eco2,die_area_um2,43401.7
+sculpin_mce_eco2,excepted_endpoints,11070
+sculpin_mce_eco2,exceptions,51
+sculpin_mce_eco2,hold_slack_ns,0.010839
+sculpin_mce_eco2,max_delays_ns,35.111
+sculpin_mce_eco2,period_ns,1.111
+sculpin_mce_eco2,power_mw,165.354
+sculpin_mce_eco2,setup_slack_ns,0.040976
+sculpin_mce_eco2,synth_cells,26889
+sculpin_mce_eco2,timed_endpoints,37424
+sculpin_mce_eco2,wire_length_um,300032
