@@ -8,7 +8,8 @@ against the plan as first written. R14 and R15 are the two cases of a second
 review that the first answers had left open, R16 is a derivation that
 the RTL did not match, and R17 comes from the review of the smaller outline
 of release 1.1. R18 to R21 come from the review of the functional ECO of
-release 1.2. The specification in :doc:`plan` and :doc:`interface`
+release 1.2, and R22 to R25 from the review of the spare cells of release
+1.3. The specification in :doc:`plan` and :doc:`interface`
 carries every fix below, and you will find the test or run that covers each
 fault in the last column.
 
@@ -281,6 +282,61 @@ fault in the last column.
        its sum check, which holds only while neither counter has saturated
        or been cleared alone (``eco/tb.patch``). No bench run reaches
        saturation.
+   * - R22
+     - high
+     - On the 17 x 3 grid of the top, 9 of the 51 grid points fall on the
+       two descriptor memories or in the 26 um gap between them. The gap
+       and the rows above the pair form the ``desc_store`` region, where the
+       detailed placer leaves no cell of another group, so those clusters
+       would land beside the region, and a staging register at
+       (298.6, 115) um would be at least 31.7 um from a spare.
+     - A cluster whose grid point lies on or between the descriptor
+       memories joins ``desc_store`` and is placed in the gap or the rows
+       above them, where the region's rows are the nearest free rows. The
+       two points that lie 0.96 um inside the memories' lower edge take the
+       rows just below it, which are nearer and outside the region.
+     - The reach check on the 1.3 top (``make checks``), each spare type
+       and each clock within 20 um: 19.33 um at most
+       (``runs/spare-cells.rst``).
+   * - R23
+     - medium
+     - The partition's core is 73.44 um square. Twelve clusters on a 4 x 3
+       grid reach 21.4 um (the north-edge port registers between grid
+       columns), and a 3 x 4 grid puts its middle column on the seam of
+       the back-to-back sub-bank memories.
+     - 4 x 4 clusters in the partition, 208 cells (2.1%), derived from the
+       core (``runs/spare-cells.rst``).
+     - The reach check on the 1.3 partition (18.55 um at most) and the
+       partition's ``cells_added`` goal of exactly 208 in
+       ``signoff/mce_bank_eco2.toml``.
+   * - R24
+     - low
+     - The functional ECO's patch script takes every flop of the routed
+       database as a register and stops when one is missing from the new
+       netlist. The spare flops are in no synthesized netlist, so the next
+       function change derived the 1.2 way would stop before writing a
+       patch.
+     - ``scripts/eco_patch.py`` leaves ``spare_*`` instances out of its
+       register matching.
+     - The 1.2 patch derived again on the 1.3 top against the 1.2 patched
+       netlist, which must find 670 spare cells, no register changed,
+       added or missing, and an empty patch (``make spares-rederive``, part
+       of ``make signoff``).
+   * - R25
+     - low
+     - The register port's registers (``reg_rdata``, ``reg_ack``,
+       ``reg_err``, ``port_state``) run on ``reg_clk``, and 1.2 changed
+       three of them. With ``clk`` spare flops alone near them, a later
+       change that needs one more ``reg_clk`` bit either crosses domains
+       without a synchronizer or moves a spare flop's clock pin onto the
+       ``reg_clk`` tree, whose leaves were delayed to meet shift hold at FF.
+     - Each spare flop takes the clock of the registers around it. Every
+       register has a spare flop of its own clock within 20 um, with at
+       most one spare flop a leaf net: five ``reg_clk`` and two ``tck``
+       spare flops at the top beside 51 on ``clk``.
+     - The reach check for each clock (``reg_clk`` 15.28 um, ``tck``
+       17.20 um, ``clk`` 18.60 um at the top), and shift hold at FF in the
+       sign-off of ``sculpin_mce_eco2``.
 
 A bench run is one named run of the top-level testbench
 ``tb/sculpin_mce_tb.sv``. R7 to R9 are covered by timing, power grid and

@@ -11,13 +11,14 @@ long edge north. The ports, registers and TAP instructions are specified in
 :doc:`plan`. Figures that depend on the layout are collected in the last
 section, each with the run that measured it.
 
-This is release 1.2, the 1.1 block with a functional ECO that splits the
-drop count: ``DROPS_ROOM`` (0x0006) now counts only drops for want of room,
-and ``DROPS_CREDIT`` (0x0008) is new (:doc:`interface`, Register port).
-Ports, pin shapes, pin order, outline and the place of every cell of the 1.1
-layout are kept, as the ECO's frozen check shows. The netlist, SPEF, GDS,
-timing views, SDC files and chain map are new, and 21 of the 32 chains are
-two flops longer, so take every view from the 1.2 hand-off.
+This is release 1.3, the 1.2 block with spare cells added at both levels.
+The function, ports, pin shapes, pin order, outline, the place of every 1.2
+cell and the scan chains are those of 1.2, as the frozen checks of both
+levels show. The netlists, SPEF, GDS, timing views and SDC files are new,
+so take every view from the 1.3 hand-off. The partition's LEF is the same
+file as in 1.2. Release 1.2 split the drop count: ``DROPS_ROOM`` (0x0006)
+counts only drops for want of room, and ``DROPS_CREDIT`` (0x0008) is new
+(:doc:`interface`, Register port).
 
 Views
 -----
@@ -61,6 +62,10 @@ for flat timing and for looking inside the block.
    * - scan
      - ``scan_chains.txt`` (top only)
      - the chain map (see Scan)
+   * - spares
+     - ``spares.txt``
+     - each spare cluster of the level: grid point, place, cell count and
+       spare flops with their clocks and leaf nets (see Spare cells)
    * - TAP
      - ``tap_instructions.txt`` (top only)
      - opcode, selected register, length and fields of each instruction, as
@@ -586,6 +591,78 @@ routed netlists (``runs/release-1.1.rst``) saw done at a status poll
 that ended 4,101 ``clk`` cycles after the request. Its polls lie about 950
 ``clk`` cycles apart, so that run bounds the count but does not measure it.
 
+Spare cells
+-----------
+
+Both levels hold spare clusters for a later metal-only change. A cluster
+holds these cells, all RVT, with every input tied low by the cluster's own
+``TIELOx1`` and every output left open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - cell
+     - count
+     - use
+   * - ``INVx2``
+     - 2
+     - inversion, or a select with the ``AO22x1``
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - two-input logic
+   * - ``AOI22xp5``, ``OAI22xp5``
+     - 1 each
+     - and-or and or-and functions
+   * - ``XOR2xp5``
+     - 1
+     - comparison and parity
+   * - ``AO22x1``
+     - 1
+     - 2:1 select with one of the inverters
+   * - ``BUFx4``
+     - 1
+     - a buffer for a longer net
+   * - ``SDFHx1``
+     - 1 or more
+     - a spare register, one for each clock around the cluster
+   * - ``TIELOx1``
+     - 1
+     - ties the cluster's inputs
+
+Each spare flop's D, SI and SE are tied low and its clock pin sits on an
+ungated leaf net of the clock of the registers around it, one spare flop a
+leaf net at most, so it is a timed endpoint and a change that uses it needs
+no clock edit. The spare flops are on no scan chain, so chain lengths and
+the chain map are those of 1.2. Instances are named
+``spare_<cluster>_<cell>_<n>`` (for example ``spare_c07_nand2_1``), and the
+tie nets ``spare_<cluster>_tie``.
+
+The partition has 16 clusters on a 4 x 4 grid over its core (208 cells in
+each of the four copies), and the top 51 on a 17 x 3 grid over the band,
+seven of them in the ``desc_store`` region between and above the
+descriptor memories. The top has 58 spare flops: 51 on ``clk``, five on
+``reg_clk`` beside the register port at the west end and two on ``tck``
+beside the TAP in the middle of the band. Every cell of a level has a spare
+of each type within 20 um, and every register a spare flop of its own
+clock, measured between cell centres by the reach check of ``make checks``
+(``runs/spare-cells.rst``). ``spares.txt`` in each level's hand-off folder
+lists the clusters and their flops. The pictures show them in red:
+
+.. image:: images/sculpin_mce_spares.png
+   :width: 640
+
+.. image:: images/mce_bank_spares.png
+   :width: 240
+
+A metal-only change through the spares keeps the base layers. You take a
+spare's input off its tie net and onto the signal net, and route its output
+to the loads it must drive, on the metal and via layers alone. A spare flop
+takes its D from the new logic and keeps its clock; take SE and SI off the
+tie too if it is to join a chain, and give the chain map its new order. Run
+the netlist's equivalence against the changed RTL afterwards, because the
+spares are in no synthesized netlist. No metal-only change was made in 1.3.
+
 Estimates
 ---------
 
@@ -608,18 +685,18 @@ vendor data:
 Figures of the delivered layout
 -------------------------------
 
-The figures below are those of the release 1.2 layouts, from its release
-build (``runs/release-1.2.rst``), against release 1.1. The partition's
-layout is the one of releases 1.0 to 1.1; the top is the 1.1 layout with
-the functional ECO of 1.2.
+The figures below are those of the release 1.3 layouts, from its release
+run (``runs/release-1.3.rst``), against release 1.2. The partition is the
+layout of releases 1.0 to 1.2 with its spares; the top is the 1.2 ECO top
+with its spares.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 30 20
 
    * - figure
+     - 1.3
      - 1.2
-     - 1.1
    * - die, top (um)
      - 329.400 x 131.760
      - the same
@@ -630,20 +707,17 @@ the functional ECO of 1.2.
      - 7 x 3 (11 VDD, 10 VSS)
      - the same
    * - setup / hold slack, top, sign-off (ps)
+     - +41.0 / +10.8
      - +41.4 / +10.5
-     - +80.2 / +9.9
    * - setup / hold slack, partition, sign-off (ps)
      - +33.1 / +10.6
      - +33.1 / +10.6
    * - flat setup / hold slack, all modes and corners (ps)
+     - +24.9 / +10.6
      - +24.2 / +10.6
-     - +29.4 / +10.6
    * - flat hold slack in shift at FF (ps)
+     - +11.09
      - +10.82
-     - +10.85
-   * - ``clk`` insertion delay at the top (ps)
-     - 299
-     - 299
    * - static IR drop, top, VDD / VSS (limit 2.0%)
      - 1.80% / 1.53%
      - 1.80% / 1.53%
@@ -651,8 +725,11 @@ the functional ECO of 1.2.
      - 0.26%
      - 0.26%
    * - power at the workload, block / partition (mW)
+     - 165.4 / 34.3
      - 165.1 / 34.3
-     - 165.1 / 34.3
+   * - spare clusters, top / partition
+     - 51 / 16
+     - none
    * - flops a chain
      - 420 to 423
-     - 420 to 421
+     - 420 to 423

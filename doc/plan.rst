@@ -562,3 +562,19 @@ The macro models written for simulation take the plusarg ``+mem_stuck_bit=N``,
 which sticks read bit N of every instance at 0. The bench run
 ``mbist_faults`` uses it to show that every one of the 26 engines reports a
 fault in its own macro.
+
+Spare cells
+-----------
+
+From release 1.3 both levels hold spare clusters for metal-only changes. A
+cluster is 13 RVT cells (2 ``INVx2``, 2 ``NAND2xp5``, 2 ``NOR2xp33``,
+``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``, ``AO22x1``, ``BUFx4``, ``SDFHx1``
+and the ``TIELOx1`` that ties every input), with one more ``SDFHx1`` for
+each further clock of the registers around it. Every cell must have a spare
+of each type within 20 um, and every register a spare flop of its own clock,
+between cell centres. On a regular grid the worst distance is half of each
+pitch, so the partition's 73.44 um core takes 4 x 4 clusters (18.4 um) and
+the top's 327.2 x 54.0 um band 17 x 3 (18.6 um), which leaves a little over
+a micron for clusters moved off the memories. Spare flops sit on the
+nearest ungated clock leaf of their clock, one a leaf, and stay out of the
+scan chains. ``runs/spare-cells.rst`` gives the derivation and the runs.

@@ -1,6 +1,45 @@
 Release 1.2
 ===========
 
+Release in one run
+------------------
+
+The release of 1.2 was run again in one piece. A clean checkout of commit
+``7ccfab9`` with an empty ``build/`` and the locked limits beside it ran
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release
+
+from 07:47 to 11:02, with no step by hand and nothing else in the checkout.
+It synthesized both levels and the patched copy, laid out the partition and
+the 1.1 top (final DEFs at 07:48 and 07:51), derived the ECO patch and laid
+out the ECO top (08:02), and ran flat timing, ``make handoff``, the netlist
+simulations, the skid monitor, every target check and every bad-input case
+on the ECO top, all passing (09:02). It built ``build/eco1/design.json``
+itself, which the first release run below lacked. The sign-off command then
+ran on the three configurations with ``--release``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mce_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sculpin_mce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sculpin_mce_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The routed DEFs equal those below byte for byte (``efb9f3c3...``,
+``2618f2cb...``, ``a042ad77...``), the patch script again found 80 changed
+and 42 added registers and wrote the same patch, and every sign-off figure
+in the table below was met again: setup and hold +33.1 / +10.6 ps
+(partition), +80.2 / +9.9 ps (1.1 top) and +41.4 / +10.5 ps (ECO top),
+power 34.3, 165.1 and 165.1 mW. The run took 3 h 15 min because other work
+shared the machine; the three sign-off runs took 27, 47 and 46 minutes.
+
+First release run
+-----------------
+
 The release run rebuilt everything from a clean checkout of commit
 ``e2a04b7`` into an empty ``build/``, with the locked limits beside the
 checkout, and ran

@@ -50,3 +50,16 @@ functional-eco-A,sculpin_mce_eco1,eco,-18.5,,10.3,242,0,,33765,whole cones; 1453
 functional-eco-B,sculpin_mce_eco1,eco,52.6,0,8.2,0,0,,33765,whole cones; new cells spread by the placer at density 0.5; start cells fixed through repair; sign-off logic and timing passed (+79.5/+8.4 before start cells were kept fixed)
 functional-eco-C,sculpin_mce_eco1,eco,0.3,0,9.6,2,0,,33742,old D behind a select for cones over 30 gates; 366 gates added 80 removed
 functional-eco-D,sculpin_mce_eco1,eco,16.4,0,10.3,1,0,4504.7,33741,as C at density 0.35; the one edge over lies where the 1.1 route overflowed; sign-off logic and timing +41.4/+10.5
+release-1.2,mce_bank,sign-off,33.1,0,10.6,0,0,1640.3,9810,clean checkout of 7ccfab9 with --release in one run; SIGNOFF PASS; DEF efb9f3c3 as 1.0 to 1.1
+release-1.2,sculpin_mce,sign-off,80.2,0,9.9,4,0,4460.9,33398,clean checkout of 7ccfab9 with --release in one run; SIGNOFF PASS; DEF 2618f2cb as 1.1
+release-1.2,sculpin_mce_eco1,sign-off,41.4,0,10.5,1,0,4504.7,33741,clean checkout of 7ccfab9 with --release in one run; SIGNOFF PASS; DEF a042ad77; patch unchanged
+spare-cells-A,sculpin_mce_eco2,spares,17.1,0,9.8,0,0,4573.4,34411,grid points kept or moved to the nearest free site; reach 24.4 to 26.2 um below the east descriptor memory; router's own timer
+spare-cells-A,mce_bank_eco2,spares,29.3,0,10.6,0,0,1661.1,10018,grid points kept; reach 19.41 um at most; nothing to repair
+spare-cells-B,sculpin_mce_eco2,spares,17.1,0,9.8,0,0,,34411,region joined only where its rows are nearest; reach 20.55 um (north-edge port buffers between c41 and c42)
+spare-cells-C,sculpin_mce_eco2,spares,17.1,0,9.8,0,0,,34411,off-row points to the minimax point of their grid cell; reach 20.38 um
+spare-cells-D,sculpin_mce_eco2,spares,17.1,0,9.8,0,0,,34411,off-row points to the nearest rows in four directions judged on grid points; reach 20.28 um
+spare-cells-E,sculpin_mce_eco2,spares,17.1,0,9.8,0,0,4573.4,34411,eight directions with placed clusters counted by their farthest cell; reach 19.33 um
+spare-cells-E,mce_bank_eco2,spares,29.3,0,10.6,0,0,1661.1,10018,as the top; reach 18.55 um; sign-off with --record SIGNOFF PASS; nets rerouted 38
+spare-cells-F,sculpin_mce_eco2,sign-off,41.0,0,6.9,0,0,4573.4,34411,sign-off with --record failed clocks alone: slew 74.9 ps at TT at spare_c16_sdfh_1/CLK (51.6 um stub); hold 6.9 ps against 10.5 in 1.2
+spare-cells-G,sculpin_mce_eco2,sign-off,,,,0,0,,34427,16 clock buffers for far spare flops; net and cell of one name stopped the netlist reader
+spare-cells-H,sculpin_mce_eco2,sign-off,41.0,0,10.8,0,0,4575.1,34427,buffer nets renamed; sign-off with --record SIGNOFF PASS; cells added 686; nets rerouted 183
