@@ -685,8 +685,9 @@ vendor data:
 Figures of the delivered layout
 -------------------------------
 
-The figures below are those of the release 1.3 layouts, from its release
-run (``runs/release-1.3.rst``), against release 1.2. The partition is the
+The figures below are those of the release 1.3 layouts, from the sign-off
+runs of ``runs/spare-cells.rst`` (run H), whose routed DEFs the release run
+rebuilt byte for byte (``runs/release-1.3.rst``), against release 1.2. The partition is the
 layout of releases 1.0 to 1.2 with its spares; the top is the 1.2 ECO top
 with its spares.
 
