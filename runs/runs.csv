@@ -63,3 +63,5 @@ spare-cells-E,mce_bank_eco2,spares,29.3,0,10.6,0,0,1661.1,10018,as the top; reac
 spare-cells-F,sculpin_mce_eco2,sign-off,41.0,0,6.9,0,0,4573.4,34411,sign-off with --record failed clocks alone: slew 74.9 ps at TT at spare_c16_sdfh_1/CLK (51.6 um stub); hold 6.9 ps against 10.5 in 1.2
 spare-cells-G,sculpin_mce_eco2,sign-off,,,,0,0,,34427,16 clock buffers for far spare flops; net and cell of one name stopped the netlist reader
 spare-cells-H,sculpin_mce_eco2,sign-off,41.0,0,10.8,0,0,4575.1,34427,buffer nets renamed; sign-off with --record SIGNOFF PASS; cells added 686; nets rerouted 183
+release-1.3,mce_bank_eco2,sign-off,33.1,0,10.6,0,0,1661.1,10018,clean checkout of 758ed38 with --release in one run; SIGNOFF PASS; DEF 23cc1815; cells added 208; nets rerouted 38
+release-1.3,sculpin_mce_eco2,sign-off,41.0,0,10.8,0,0,4575.1,34427,clean checkout of 758ed38 with --release in one run; SIGNOFF PASS; DEF d0b86671; cells added 686; nets rerouted 183; IR drop 1.80% and 1.53%; flat 24.9 and 10.6
