@@ -11,6 +11,12 @@ then takes the new partition's views. The RTL, the bench, the reference
 model and the 1.2 patches are unchanged, and ``make`` still rebuilds the
 1.1 and 1.2 databases.
 
+The release run built everything from a clean checkout of commit
+``758ed38`` with an empty ``build/`` and gave SIGNOFF PASS with
+``--release`` for ``mce_bank_eco2`` and ``sculpin_mce_eco2``, with every
+project script passing (``runs/release-1.3.rst``). ``signoff/pending`` is
+empty.
+
 The spares
 ----------
 
