@@ -89,3 +89,13 @@ build/equiv/%/passed: $$(EQUIV_NETLIST_$$*) $$(EQUIV_RTL_$$*) build/synth/%/netl
 	  tools/equiv.yaml > $(@D)/job.yaml
 	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.out
 	@touch $@
+
+# Synthesis of the release 1.4 copy of the top, the reference of the metal-only ECO
+build/synth/sculpin_mce_eco3/netlist.v: tools/synth.tcl constraints/sculpin_mce_func.sdc $(ID_COPY)/src/applied \
+  $(BANK_SYNTH_VIEW)
+	@echo "synth: sculpin_mce, release 1.4 copy"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl sculpin_mce $(@D) constraints/sculpin_mce_func.sdc \
+	  "fakeram7_64x28 fakeram_256x64" "mce_bank" "$(BANK_SYNTH_VIEW)" $(SYNTH_THREADS) \
+	  $(addprefix $(ID_COPY)/src/,$(TOP_RTL) $(BANK_RTL)) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
