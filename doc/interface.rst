@@ -435,7 +435,7 @@ with ``reg_err``. Fields not listed read as 0 and ignore writes.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5C0E_0001
+     - identifies the register map (see Release identity)
    * - 0x0001
      - ``STATUS``
      - RO
@@ -509,8 +509,9 @@ copy is counted once, by the first cause in this order:
 Until either counter saturates or is cleared, ``DROPS_ROOM`` plus
 ``DROPS_CREDIT`` equals what ``DROPS_ROOM`` of release 1.1 reads on the same
 traffic, and both count a drop as many cycles after the decision as that
-register did. ``ID`` is the same in both releases, so software tells 1.2
-from 1.1 by a read of 0x0008, which ends with ``reg_err`` in 1.1.
+register did. ``ID`` did not change in 1.2, so software tells 1.2 from 1.1
+by a read of 0x0008, which ends with ``reg_err`` in 1.1 (see Release
+identity).
 
 Refill. Every ``REFILL_INTERVAL`` cycles each bucket gets its rate, up to its
 burst. The first tick comes ``REFILL_INTERVAL`` cycles after the register is
@@ -560,7 +561,7 @@ selects ``IDCODE``.
    * - 0b0001
      - ``IDCODE``
      - 32
-     - captures 0x0C0E_0001 (version 0, part 0xC0E0, manufacturer field 0 until assigned)
+     - captures the IDCODE of the release (see Release identity), with part 0xC0E0 and manufacturer field 0 until assigned
    * - 0b1000
      - ``MBIST_CTRL``
      - 1
@@ -610,6 +611,35 @@ up(r1,w0); down(r0,w1); down(r1,w0); up(r0), with all-zero and all-one words.
 Done rises when every macro has finished, and a fail bit is set by any
 miscompare in its macro. The holds stay high until the next core reset, since
 March C- overwrites every macro. A run takes about 2,600 cycles of ``clk``.
+
+Release identity
+----------------
+
+A release is identified by ``ID``, read through the register port, and by
+the IDCODE, read through the TAP. The IDCODE's version field, bits [31:28],
+is 0 up to release 1.3 and 1 from release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - release
+     - ``ID``
+     - IDCODE
+     - register map
+   * - 1.0 to 1.3
+     - 0x5C0E_0001
+     - 0x0C0E_0001
+     - without ``DROPS_CREDIT``, unless a read of 0x0008 ends without ``reg_err`` (1.2 and 1.3)
+   * - 1.4
+     - 0x5C0E_0002
+     - 0x1C0E_0001
+     - with ``DROPS_CREDIT`` at 0x0008
+
+When ``ID`` reads 0x5C0E_0001, probe 0x0008 before you use
+``DROPS_CREDIT``. Releases 1.2 and 1.3 hold the counter, and 1.0 and 1.1
+end the read with ``reg_err``. Only this probe tells the two pairs apart.
+When ``ID`` reads 0x5C0E_0002, the counter is there and needs no probe.
 
 Meeting on one resource
 -----------------------

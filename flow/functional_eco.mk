@@ -70,6 +70,7 @@ LAYOUT_SIGNOFF += $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds $(ECO_NETLIS
 
 # Hand-off, flat timing, netlist simulations and target checks read the ECO top
 TOP_RESULTS = $(ECO_RESULTS)
+TOP_SOURCE = $(ECO_COPY)/src
 TOP_CONFIG = signoff/sculpin_mce_eco1.toml
 
 # Picture of the ECO top with the patch's cells marked

@@ -62,14 +62,25 @@ $(HANDOFF)/sculpin_mce/scan_chains.txt: $(HANDOFF_WORK)/mce_bank_segments.txt sc
 	@grep '^check ' $(HANDOFF_WORK)/scan_chains.log
 	@mv $@.part $@
 
-# TAP instructions from the RTL, checked against the interface document
-TAP_RTL = rtl/top/mce_tap.v
+# TAP instructions from the RTL that the top under hand-off was built
+# from, checked against the interface document. TOP_SOURCE is read in the
+# second expansion and in the recipes, which give its last setting. The
+# sums file changes with the path or the content of either source, so that
+# a release whose copy is older than the last table still gets its own.
+TAP_RTL = $(TOP_SOURCE)/rtl/top/mce_tap.v
+TAP_REGS = $(TOP_SOURCE)/rtl/top/mce_regs.v
 TAP_DOC = doc/interface.rst
 
-$(HANDOFF)/sculpin_mce/tap_instructions.txt: scripts/tap_instructions.py $(TAP_RTL) $(TAP_DOC)
-	@echo "handoff: TAP instructions"
+$(HANDOFF_WORK)/tap_source.sums: $$(filter-out ./applied,$$(TOP_SOURCE)/applied) FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(TAP_RTL) $(TAP_REGS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(HANDOFF)/sculpin_mce/tap_instructions.txt: scripts/tap_instructions.py scripts/rtl_identity.py \
+  $(HANDOFF_WORK)/tap_source.sums $(TAP_DOC)
+	@echo "handoff: TAP instructions from $(TAP_RTL)"
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	@python3 scripts/tap_instructions.py --rtl $(TAP_RTL) --doc $(TAP_DOC) --out $@.part \
+	@python3 scripts/tap_instructions.py --rtl $(TAP_RTL) --regs $(TAP_REGS) --doc $(TAP_DOC) --out $@.part \
 	  > $(HANDOFF_WORK)/tap_instructions.log || { cat $(HANDOFF_WORK)/tap_instructions.log; exit 1; }
 	@tail -1 $(HANDOFF_WORK)/tap_instructions.log
 	@mv $@.part $@

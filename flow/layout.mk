@@ -18,8 +18,10 @@ LAYOUT_MODES = func shift capture mbist
 # sign-off configuration. The rules that read them sit in flow/handoff.mk
 # and sim/sim.mk, which the Makefile reads after this file, so a setting
 # made at the end of this file, or in a file included from there, reaches
-# every one of them.
+# every one of them. TOP_SOURCE is the folder whose rtl/ the top netlist
+# under test was built from.
 TOP_RESULTS = $(LAYOUT)/sculpin_mce
+TOP_SOURCE = .
 TOP_CONFIG = signoff/sculpin_mce.toml
 BANK_RESULTS = $(LAYOUT)/mce_bank
 BANK_CONFIG = signoff/mce_bank.toml
@@ -217,3 +219,4 @@ EQUIV_NETLIST_mce_bank = $(LAYOUT)/mce_bank/6_place.v
 
 include flow/functional_eco.mk
 include flow/spares.mk
+include flow/metal_eco.mk

@@ -89,8 +89,10 @@ LAYOUT_SIGNOFF = spares $(SPARE_BANK)/final.def $(SPARE_BANK)/final.gds $(SPARE_
   $(SPARE_BANK)/lef_pins.txt $(foreach corner,ss tt ff,$(SPARE_BANK)/mce_bank_$(corner).lib) $(SPARE_BANK)/mce_bank.lef \
   $(ECO_NETLIST) $(ECO_COPY)/design.json flat-timing handoff
 
-# Hand-off, flat timing, netlist simulations and target checks read the 1.3 levels
+# Hand-off, flat timing, netlist simulations and target checks read the 1.3
+# levels. The 1.3 top netlist was built from the 1.2 copy.
 TOP_RESULTS = $(SPARE_TOP)
+TOP_SOURCE = $(ECO_COPY)/src
 TOP_CONFIG = signoff/sculpin_mce_eco2.toml
 BANK_RESULTS = $(SPARE_BANK)
 BANK_CONFIG = signoff/mce_bank_eco2.toml

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from rtl_identity import Missing, read_constant
+
 
 class Mismatch(Exception):
     pass
@@ -179,7 +181,7 @@ def read_rtl(path):
 
 # Document
 
-def read_doc(path, title):
+def read_section(path, title):
     with open(path) as handle:
         lines = handle.read().splitlines()
     start = None
@@ -194,9 +196,10 @@ def read_doc(path, title):
         if lines[index].strip() and re.fullmatch(r"-{3,}", lines[index + 1].strip()):
             end = index
             break
-    section = lines[start:end]
-    text = " ".join(line.strip() for line in section)
+    return lines[start:end]
 
+
+def first_table(section):
     rows = []
     in_table = False
     for line in section:
@@ -215,6 +218,13 @@ def read_doc(path, title):
             rows[-1].append(line.split("- ", 1)[1].strip())
         elif line.strip() and rows and not line.strip().startswith(":"):
             rows[-1][-1] += " " + line.strip()
+    return rows
+
+
+def read_doc(path, title):
+    section = read_section(path, title)
+    text = " ".join(line.strip() for line in section)
+    rows = first_table(section)
     if not rows or [cell.lower() for cell in rows[0]] != ["code", "instruction", "dr bits", "function"]:
         fail(f"the table of {title!r} has the header {rows[0] if rows else None}, "
              "not code, instruction, DR bits, function")
@@ -238,6 +248,33 @@ def read_doc(path, title):
     return {"ir_bits": int(ir.group(1)), "ir_capture": capture.group(1), "reset": reset.group(1), "table": table}
 
 
+# A row that gives its capture as the release's IDCODE points to the section
+# that lists ID and IDCODE by release
+RELEASE_REFERENCE = r"captures\s+the\s+IDCODE\s+of\s+the\s+release\s+\(see\s+([^)]+?)\)"
+
+
+def read_releases(path, title):
+    rows = first_table(read_section(path, title))
+    header = [cell.replace("``", "").strip().lower() for cell in rows[0]] if rows else []
+    if "release" not in header or "id" not in header or "idcode" not in header:
+        fail(f"the table of {title!r} has the header {rows[0] if rows else None}, without release, ID and IDCODE")
+    columns = {name: header.index(name) for name in ("release", "id", "idcode")}
+    releases = []
+    for row in rows[1:]:
+        if len(row) != len(header):
+            fail(f"cannot read the table row {row} of {title!r}")
+        entry = {"release": row[columns["release"]]}
+        for name in ("id", "idcode"):
+            value = re.fullmatch(r"0x([0-9A-Fa-f]{4})_?([0-9A-Fa-f]{4})", row[columns[name]])
+            if not value:
+                fail(f"cannot read the {name.upper()} {row[columns[name]]!r} of release {entry['release']} in {title!r}")
+            entry[name] = int(value.group(1) + value.group(2), 16)
+        releases.append(entry)
+    if not releases:
+        fail(f"the table of {title!r} lists no release")
+    return {"title": title, "releases": releases}
+
+
 def ranges_in(text):
     found = set()
     for high, low in re.findall(r"\[(\d+)(?::(\d+))?\]", text):
@@ -247,7 +284,7 @@ def ranges_in(text):
 
 # Comparison
 
-def compare(rtl, doc):
+def compare(rtl, doc, register_id):
     checks = []
 
     def check(ok, what):
@@ -286,11 +323,31 @@ def compare(rtl, doc):
             captured = {(high, low) for high, low, _, _ in entry["fields"]}
             check(written == captured, f"{row['name']} fields {sorted(captured, reverse=True)}, "
                   f"document {sorted(written, reverse=True)}")
+        rtl_value = entry["fields"][0][3] if entry["fields"] else None
         value = re.search(r"captures\s+0x([0-9A-Fa-f_]+)", row["function"])
-        if value:
-            rtl_value = entry["fields"][0][3] if entry["fields"] else None
-            check(rtl_value == int(value.group(1).replace("_", ""), 16),
-                  f"{row['name']} captures 0x{rtl_value or 0:08X}, document 0x{value.group(1)}")
+        by_release = re.search(RELEASE_REFERENCE, row["function"])
+        if rtl_value is not None and not value and not by_release:
+            check(False, f"{row['name']} captures 0x{rtl_value:08X}, document gives no value")
+        if by_release:
+            releases = doc["releases"]["releases"]
+            title = doc["releases"]["title"]
+            for name in ("id", "idcode"):
+                values = [release[name] for release in releases]
+                check(len(set(values)) == len(values),
+                      f"each release in {title!r} has its own {name.upper()}: {', '.join(f'0x{v:08X}' for v in values)}")
+            matches = [release for release in releases if release["idcode"] == rtl_value]
+            if len(matches) != 1:
+                check(False, f"{row['name']} captures 0x{rtl_value or 0:08X}, which {len(matches)} releases"
+                      f" in {title!r} give")
+            else:
+                release = matches[0]
+                check(release["id"] == register_id,
+                      f"{row['name']} 0x{rtl_value:08X} and ID 0x{register_id:08X} are release {release['release']}"
+                      f" in {title!r}, document ID 0x{release['id']:08X}")
+        if value or by_release:
+            if value:
+                check(rtl_value == int(value.group(1).replace("_", ""), 16),
+                      f"{row['name']} captures 0x{rtl_value or 0:08X}, document 0x{value.group(1)}")
             parts = idcode_parts(rtl_value or 0)
             for part in ("version", "part", "manufacturer"):
                 written = re.search(part + r"(?:\s+field)?\s+(0x[0-9A-Fa-f_]+|\d+)", row["function"])
@@ -307,7 +364,7 @@ def idcode_parts(value):
             "marker": value & 1}
 
 
-def write_table(path, rtl, rtl_path, doc_path, title):
+def write_table(path, rtl, rtl_path, doc_path, title, register_id, regs_path, release):
     ir_bits = rtl["ir_bits"]
     data_reg = rtl["data_reg"]
     named_codes = {entry["code"] for entry in rtl["instructions"] if entry["code"] is not None}
@@ -319,6 +376,8 @@ def write_table(path, rtl, rtl_path, doc_path, title):
         f"The instruction register has {ir_bits} bits, captures 0b{rtl['ir_capture']:0{ir_bits}b} and is reset"
         f" to {rtl['reset']}.",
         f"Every data register is the low end of {data_reg}, with TDI entering at its top bit.",
+        f"ID_VALUE in {regs_path} is 0x{register_id:08X}"
+        + (f", so the pair is release {release} in the document." if release else "."),
         "",
         f"{'opcode':<10} {'instruction':<14} {'register':<16} {'bits':>4}  fields",
     ]
@@ -348,6 +407,7 @@ def write_table(path, rtl, rtl_path, doc_path, title):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True)
+    parser.add_argument("--regs", required=True)
     parser.add_argument("--doc", required=True)
     parser.add_argument("--section", default="Test access port")
     parser.add_argument("--out", required=True)
@@ -355,12 +415,17 @@ def main():
 
     try:
         rtl = read_rtl(args.rtl)
+        register_id = read_constant(args.regs, "ID_VALUE")
         doc = read_doc(args.doc, args.section)
-        checks = compare(rtl, doc)
+        references = {match for row in doc["table"] for match in re.findall(RELEASE_REFERENCE, row["function"])}
+        if len(references) > 1:
+            fail(f"the table of {args.section!r} points to the sections {sorted(references)}")
+        doc["releases"] = read_releases(args.doc, references.pop()) if references else None
+        checks = compare(rtl, doc, register_id)
         idcode = next((entry for entry in rtl["instructions"] if entry["name"] == "IDCODE"), None)
         if idcode and idcode["fields"] and idcode["fields"][0][3] is not None:
             checks.append((idcode["fields"][0][3] & 1 == 1, "IDCODE bit 0 is 1, as IEEE 1149.1 asks"))
-    except (Mismatch, OSError) as error:
+    except (Mismatch, Missing, OSError) as error:
         print(f"tap: FAIL {error}")
         return 1
 
@@ -370,7 +435,11 @@ def main():
     if failed:
         print(f"tap: {len(failed)} of {len(checks)} comparisons failed")
         return 1
-    write_table(args.out, rtl, args.rtl, args.doc, args.section)
+    release = None
+    if doc["releases"]:
+        captured = {entry["fields"][0][3] for entry in rtl["instructions"] if entry["fields"]}
+        release = next((entry["release"] for entry in doc["releases"]["releases"] if entry["idcode"] in captured), None)
+    write_table(args.out, rtl, args.rtl, args.doc, args.section, register_id, args.regs, release)
     print(f"tap: wrote {args.out}")
     print(f"tap: {len(rtl['instructions'])} instructions, {len(checks)} comparisons with {args.doc} passed")
     return 0

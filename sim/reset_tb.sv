@@ -132,6 +132,17 @@ module reset_tb;
         logic [31:0] data;
         logic error;
         bit [12:0] pointer;
+        logic [31:0] expected_id;
+        logic [31:0] expected_idcode;
+        string identity_source;
+
+        // Take the expected identity from the RTL of the netlist under test
+        if (!$value$plusargs("expect_id=%h", expected_id) || !$value$plusargs("expect_idcode=%h", expected_idcode)
+            || !$value$plusargs("identity_source=%s", identity_source)) begin
+            $fatal(1, "reset: +expect_id, +expect_idcode and +identity_source must be given");
+        end
+        $display("reset: expecting ID %08h and IDCODE %08h, the constants in %s", expected_id, expected_idcode,
+                 identity_source);
 
         // Assert every reset from an unknown start
         #1.0;
@@ -193,8 +204,8 @@ module reset_tb;
         // Read the identity through the register port
         register_read(16'h0000, data, error);
         $display("reset: ID reads %08h, reg_err %b", data, error);
-        if (data !== 32'h5C0E_0001 || error !== 1'b0) begin
-            $error("reset: ID read gave %08h with reg_err %b", data, error);
+        if (data !== expected_id || error !== 1'b0) begin
+            $error("reset: ID read gave %08h with reg_err %b, expected %08h", data, error, expected_id);
             errors++;
         end
         register_read(16'h0001, data, error);
@@ -208,8 +219,8 @@ module reset_tb;
         tap_reset();
         tap_data(32, 32'd0, data);
         $display("reset: IDCODE reads %08h", data);
-        if (data !== 32'h0C0E_0001) begin
-            $error("reset: IDCODE gave %08h", data);
+        if (data !== expected_idcode) begin
+            $error("reset: IDCODE gave %08h, expected %08h", data, expected_idcode);
             errors++;
         end
 

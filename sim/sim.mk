@@ -47,17 +47,47 @@ STUCK_MACRO = u_bank2.g_sub[1].u_subbank.u_counters.u_macro
 STUCK_STATUS_BIT = 19
 STUCK_MODELS = $(filter-out rtl/models/fakeregfile_128x64.v,$(SIM_MODELS)) tests/cases/fakeregfile_128x64_stuck.v
 
+# Identity that the reset run expects: the constants of the RTL in
+# TOP_SOURCE, which the top netlist under test was built from. The file is
+# made on every run but replaced only when it changes, so that the run is
+# redone when TOP_SOURCE or its constants change. TOP_SOURCE is read in the
+# second expansion and in the recipe, which give its last setting. A
+# patched copy is made first where TOP_SOURCE names one.
+RESET_IDENTITY = $(SIM_BUILD)/reset_identity.args
+
+$(RESET_IDENTITY): scripts/rtl_identity.py $$(filter-out ./applied,$$(TOP_SOURCE)/applied) FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/rtl_identity.py --source "$(TOP_SOURCE)" --out $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 $(eval $(call sim_run,scan,scan_shift_tb,scan_shift_tb.sv,$(SIM_MODELS),+chains=$(SIM_CHAINS),scan: PASS))
 $(eval $(call sim_run,mbist,mbist_tb,mbist_tb.sv,$(SIM_MODELS),,mbist: PASS))
 $(eval $(call sim_run,mbist_stuck,mbist_tb,mbist_tb.sv,$(STUCK_MODELS),+stuck_macro=$(STUCK_MACRO) +expect_fail=$(STUCK_STATUS_BIT),mbist: PASS))
-$(eval $(call sim_run,reset,reset_tb,reset_tb.sv,$(SIM_MODELS),,reset: PASS))
+$(eval $(call sim_run,reset,reset_tb,reset_tb.sv,$(SIM_MODELS),$$$$(cat $(RESET_IDENTITY)),reset: PASS))
 $(SIM_BUILD)/scan/sim.log: $(SIM_CHAINS)
+$(SIM_BUILD)/reset/sim.log: $(RESET_IDENTITY)
 
-.PHONY: sim-scan sim-mbist sim-reset sim-netlist checks checks-cases
+# A source whose ID constant is renamed, which the identity extraction
+# must reject
+IDENTITY_CASE = $(SIM_BUILD)/cases/identity_renamed
+
+$(IDENTITY_CASE)/case.log: tests/cases/identity_renamed.sed scripts/rtl_identity.py rtl/top/mce_regs.v rtl/top/mce_tap.v
+	@echo "sim: identity extraction on the bad input identity_renamed, which it must reject"
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl/top
+	@sed -f $< rtl/top/mce_regs.v > $(@D)/rtl/top/mce_regs.v
+	@cp rtl/top/mce_tap.v $(@D)/rtl/top/
+	@if python3 scripts/rtl_identity.py --source $(@D) --out $(@D)/identity.args > $@.part 2>&1; then \
+	  cat $@.part; echo "sim: the identity extraction passed identity_renamed"; exit 1; fi
+	@grep -q '^identity: FAIL .*ID_VALUE' $@.part || { cat $@.part; echo "sim: the identity extraction stopped on identity_renamed without naming ID_VALUE"; exit 1; }
+	@cat $@.part
+	@mv $@.part $@
+
+.PHONY: sim-scan sim-mbist sim-reset sim-reset-case sim-netlist checks checks-cases
 
 sim-scan: $(SIM_BUILD)/scan/sim.log
 sim-mbist: $(SIM_BUILD)/mbist/sim.log $(SIM_BUILD)/mbist_stuck/sim.log
 sim-reset: $(SIM_BUILD)/reset/sim.log
+sim-reset-case: $(IDENTITY_CASE)/case.log
 sim-netlist: sim-scan sim-mbist sim-reset
 
 # Target checks, partition first, since the top adds its figures once for

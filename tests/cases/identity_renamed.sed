@@ -1,0 +1,1 @@
+s/\bID_VALUE\b/REVISION_ID/g
