@@ -26,7 +26,7 @@ include sim/spares.mk
 EARLY_INPUT_mce_bank ?= build/synth/mce_bank/netlist.v
 EARLY_INPUT_sculpin_mce ?= build/synth/sculpin_mce/netlist.v
 
-.PHONY: all synth equiv early signoff signoff-1.2 ci clean model cases
+.PHONY: all synth equiv early signoff signoff-1.3 signoff-1.2 ci clean model cases
 
 all: synth equiv $(LAYOUT_ALL)
 
@@ -42,13 +42,19 @@ build/signoff-%.early.log: $$(EARLY_INPUT_$$*) signoff/%.toml $$(wildcard constr
 	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff-$*.early 2>&1 | tee $@.part
 	@mv $@.part $@
 
-# Full sign-off of release 1.3, partition first. SIGNOFF_FLAGS=--release
+# Full sign-off of release 1.4, partition first. SIGNOFF_FLAGS=--release
 # gives the release run.
 SIGNOFF_FLAGS ?=
 signoff: $(LAYOUT_SIGNOFF) $(LAYOUT)/sculpin_mce/ir_estimate.log
 	python3 scripts/power_sources.py check $(LAYOUT)/sculpin_mce/power_sources.toml signoff/sculpin_mce.common.toml
 	python3 scripts/eco_frozen.py check $(ECO_RESULTS)/patch.json signoff/sculpin_mce_eco1.toml
-	$(MAKE) sim-netlist sim-skid checks flat-timing cases spares-rederive
+	$(MAKE) sim-netlist sim-skid checks flat-timing cases spares-rederive metal-rederive
+	$(MAKE) sim-reset SIM_BUILD=build/sim-1.3 TOP_SOURCE=$(ECO_COPY)/src SIM_NETLIST_sculpin_mce=$(SPARE_TOP)/final.v
+	signoff run signoff/mce_bank_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank_eco2.log
+	signoff run signoff/sculpin_mce_eco3.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_eco3.log
+
+# Sign-off of the two 1.3 configurations on their own databases
+signoff-1.3: $(filter-out flat-timing handoff,$(LAYOUT_SIGNOFF_1_3))
 	signoff run signoff/mce_bank_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank_eco2.log
 	signoff run signoff/sculpin_mce_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_eco2.log
 
@@ -59,7 +65,7 @@ signoff-1.2: $(filter-out flat-timing handoff,$(LAYOUT_SIGNOFF_1_2))
 	signoff run signoff/sculpin_mce_eco1.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_eco1.log
 
 # Bad inputs that the project's own checks must reject
-cases: checks-cases handoff-cases sim-skid-case floorplan-cases flat-cases spare-cases
+cases: checks-cases handoff-cases sim-skid-case sim-reset-case floorplan-cases flat-cases spare-cases metal-cases
 
 # Reference-count models, outside CI
 model:
@@ -69,9 +75,9 @@ model:
 ci: tools-present
 	@echo "ci: design, bench, coverage and mutants"
 	signoff run signoff/sculpin_mce.toml --only lock,design,bench,coverage,mutants --out build/signoff-sculpin_mce.ci
-	@echo "ci: design and bench of the release 1.2 copy"
-	$(MAKE) eco-copy
-	signoff run signoff/sculpin_mce_eco1.toml --only lock,design,bench --out build/signoff-sculpin_mce_eco1.ci
+	@echo "ci: design and bench of the release 1.4 copy"
+	$(MAKE) id-copy
+	signoff run signoff/sculpin_mce_eco3.toml --only lock,design,bench --out build/signoff-sculpin_mce_eco3.ci
 	@echo "ci: synthesis"
 	$(MAKE) synth
 	@echo "ci: partition through global placement"
