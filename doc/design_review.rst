@@ -8,8 +8,8 @@ against the plan as first written. R14 and R15 are the two cases of a second
 review that the first answers had left open, R16 is a derivation that
 the RTL did not match, and R17 comes from the review of the smaller outline
 of release 1.1. R18 to R21 come from the review of the functional ECO of
-release 1.2, and R22 to R25 from the review of the spare cells of release
-1.3. The specification in :doc:`plan` and :doc:`interface`
+release 1.2, R22 to R25 from the review of the spare cells of release
+1.3, and R26 from the review of the metal-only change of release 1.4. The specification in :doc:`plan` and :doc:`interface`
 carries every fix below, and you will find the test or run that covers each
 fault in the last column.
 
@@ -337,6 +337,24 @@ fault in the last column.
      - The reach check for each clock (``reg_clk`` 15.28 um, ``tck``
        17.20 um, ``clk`` 18.60 um at the top), and shift hold at FF in the
        sign-off of ``sculpin_mce_eco2``.
+   * - R26
+     - high
+     - The patched copy of 1.4 holds only the RTL and the bench. The
+       four-state reset simulation compared ``ID`` with 0x5C0E_0001 and
+       IDCODE with 0x0C0E_0001, both typed into it, so on the 1.4 netlist
+       it logs two errors and ``make signoff`` stops. The hand-off built
+       the TAP instruction table from the checkout's TAP, which still
+       captures 0x0C0E_0001, so the table would hand over version 0 for a
+       netlist that captures version 1.
+     - The reset simulation takes the expected values from the constants
+       of the RTL that the netlist under test was built from
+       (``TOP_SOURCE``), the TAP table is built from the same source's
+       TAP, and :doc:`interface` gives both values by release.
+     - The reset simulation on the 1.3 netlist (0x5C0E_0001, 0x0C0E_0001)
+       and on the 1.4 netlist (0x5C0E_0002, 0x1C0E_0001), both in ``make
+       signoff``; a source with ``ID_VALUE`` renamed, which the extraction
+       rejects (``make sim-reset-case``); and the hand-off's TAP table
+       check on the 1.4 top.
 
 A bench run is one named run of the top-level testbench
 ``tb/sculpin_mce_tb.sv``. R7 to R9 are covered by timing, power grid and
