@@ -17,7 +17,7 @@ REACH_UM = 20.0
 MOST_LITERALS = 4
 ROUNDS = 12
 SPARE = re.compile(r"^spare_(c[0-9]+)_([a-z0-9]+)_([0-9]+)$")
-FUNCTIONS = {"xor2": ("A", "B"), "nand2": ("A", "B"), "nor2": ("A", "B"), "inv": ("A",)}
+FUNCTIONS = {"xor2": ("A", "B"), "nand2": ("A", "B"), "nor2": ("A", "B"), "inv": ("A",), "buf": ("A",)}
 
 
 def fail(text):
@@ -409,6 +409,13 @@ def main():
 
     for literals, registers in sorted(groups.items(), key=lambda item: item[1]):
         gates, select_name = select_gates(list(literals))
+
+        # A select shared by several registers runs to XORs in more than
+        # one cluster, which a NOR2xp33 drives too slowly (316 ps at SS
+        # against the 320 ps limit), so a spare buffer drives it
+        if len(registers) > 1:
+            gates.append(("buf", [select_name], "@buffer"))
+            select_name = "@buffer"
         select_net = fresh_net() if select_name.startswith("@") else select_name
 
         # Each register's XOR first, nearest to its register

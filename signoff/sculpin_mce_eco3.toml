@@ -13,9 +13,9 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # Metal-only targets, derived in runs/metal-eco.rst: no cell added,
-# removed, resized or moved, and no net rerouted beyond the 22 that the
+# removed, resized or moved, and no net rerouted beyond the 23 that the
 # patch touches (three tie nets, three old D nets, seven select inputs and
-# nine new nets)
+# ten new nets)
 [[goal]]
 figure = "cells_added"
 min = 0
@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 23
 
 # Against the routed 1.3 top: the base layers and the masks from V5 up
 [frozen]
