@@ -28,6 +28,12 @@ ifdef SPARE_LAYOUT
 $(foreach level,mce_bank sculpin_mce,$(eval $(call handoff_copy,$(level),spares.txt,$(ROUTED_$(level))/spares.txt)))
 endif
 
+# The top's used spares and the reach left of the free ones, from the
+# reach check. sim/sim.mk sets CHECK_BUILD after this file is read.
+ifdef METAL_TOP
+$(eval $(call handoff_copy,sculpin_mce,spare_reach.txt,build/checks/sculpin_mce/spare_reach.txt))
+endif
+
 # Hand-off reports and checks. Each tool session runs on at most four
 # threads, beside the other jobs on the machine.
 HANDOFF_THREADS = 4

@@ -42,9 +42,10 @@ $(METAL_REDERIVE)/patch.log: scripts/eco_patch.py $(METAL_TOP)/final.v $(ID_NETL
 metal-rederive: $(METAL_REDERIVE)/patch.log
 
 # The stages read the 1.3 top from copies beside them, and the 1.3
-# partition's views from the folder where the top's scripts look for them
+# partition's views, netlist and parasitics from the folder where the top's
+# scripts look for them
 METAL_BANK = $(dir $(METAL_TOP))mce_bank
-METAL_BANK_VIEWS = $(addprefix $(METAL_BANK)/,mce_bank.lef $(foreach corner,ss tt ff,mce_bank_$(corner).lib))
+METAL_BANK_VIEWS = $(addprefix $(METAL_BANK)/,mce_bank.lef $(foreach corner,ss tt ff,mce_bank_$(corner).lib) final.v final.spef)
 METAL_TECH_LEF = $(KIT)/lef/asap7_tech_1x_201209.lef
 
 $(METAL_TOP)/0_base.def: $(SPARE_TOP)/final.def
@@ -177,3 +178,34 @@ TOP_RESULTS = $(METAL_TOP)
 TOP_SOURCE = $(ID_COPY)/src
 TOP_CONFIG = signoff/sculpin_mce_eco3.toml
 SPARE_DB_sculpin_mce = $(METAL_TOP)/final.odb
+
+# Timing of 1.3 and 1.4 through the partition views, each mode and corner
+# in a session of its own: path groups, and the touched nets' slew and
+# capacitance
+METAL_TIMING = $(METAL_TOP)/timing
+METAL_TIMING_CORNERS = SS FF
+
+define metal_timing
+$(METAL_TIMING)/$(1)_$(3)_$(4).log: flow/metal_eco_timing.tcl flow/kit.tcl $(2)/final.v $(2)/final.spef \
+  $(METAL_TOP)/patch.json constraints/sculpin_mce_$(3).sdc
+	@echo "timing: release $(1) $(3) $(4)"
+	@mkdir -p $$(@D)
+	@DESIGN=sculpin_mce RESULTS=$(2) SDC=constraints/sculpin_mce_$(3).sdc MODE=$(3) CORNER=$(4) \
+	  METAL_PATCH=$(METAL_TOP)/patch.json $$(TIMER) flow/metal_eco_timing.tcl > $$@.part 2>&1 || { tail -20 $$@.part; exit 1; }
+	@grep -q '^group timing: read ' $$@.part || { echo "timing: constraints/sculpin_mce_$(3).sdc was not read"; exit 1; }
+	@mv $$@.part $$@
+
+endef
+$(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(METAL_TIMING_CORNERS),\
+  $(eval $(call metal_timing,1.3,$(SPARE_TOP),$(mode),$(corner)))$(eval $(call metal_timing,1.4,$(METAL_TOP),$(mode),$(corner)))))
+
+$(METAL_TIMING)/summary.txt: $(foreach release,1.3 1.4,$(foreach mode,$(LAYOUT_MODES),\
+  $(foreach corner,$(METAL_TIMING_CORNERS),$(METAL_TIMING)/$(release)_$(mode)_$(corner).log)))
+	@for log in $^; do sed -n "s|^group timing: |$$(basename $$log .log | cut -d_ -f1) |p" $$log; done \
+	  | grep -v ' read' > $@.part
+	@grep -c ' setup all ' $@.part | grep -qx 16 || { echo "timing: a session gave no worst setup"; exit 1; }
+	@mv $@.part $@
+	@grep ' all ' $@
+
+.PHONY: metal-eco-timing
+metal-eco-timing: $(METAL_TIMING)/summary.txt
