@@ -578,3 +578,39 @@ the top's 327.2 x 54.0 um band 17 x 3 (18.6 um), which leaves a little over
 a micron for clusters moved off the memories. Spare flops sit on the
 nearest ungated clock leaf of their clock, one a leaf, and stay out of the
 scan chains. ``runs/spare-cells.rst`` gives the derivation and the runs.
+
+Revision ID by a metal-only change
+----------------------------------
+
+Release 1.4 marks the register map that holds ``DROPS_CREDIT``: ``ID``
+reads 0x5C0E_0002 and the TAP's IDCODE carries version 1 (0x1C0E_0001).
+Nothing else changes, and the change is made in the metal layers of the
+routed 1.3 top alone. Every base layer is that of 1.3, with the same cells
+in the same places and the fill included, and the partition is not
+touched. In the netlist three flops change: bits 0 and 1 of ``reg_rdata``
+invert in the cycle in which the register port loads ``ID`` for a read,
+and bit 28 of the TAP's data shift register inverts in Capture-DR with
+IDCODE selected.
+
+Each changed flop takes a spare ``XOR2xp5`` in front of its D pin, fed by
+the old D net and by a select that is high exactly in that load cycle. The
+select must hold the synchronous reset and, for ``ID``, the read: without
+the reset a reset cycle that finds the port in its check state would load
+a 1 into ``reg_rdata[1]``, and without the read a write to ``ID`` would be
+answered with nonzero data. ``scripts/metal_patch.py`` derives the select
+from the 1.3 netlist and the synthesized 1.4 netlist. It takes an existing
+net where one equals the select, and otherwise an AND of up to four
+literals of existing nets, built from spare ``NAND2xp5``, ``NOR2xp33`` and
+``INVx2``. A select that feeds flops in more than one cluster is driven by
+a spare ``BUFx4``, since a ``NOR2xp33`` over that distance comes within a
+few picoseconds of the 320 ps slew limit at SS. Each spare is the nearest
+free one of its type to its load, and the solver proves every changed
+flop's new D function equal to the 1.4 next state before the layout stage
+runs.
+
+The layout stage routes only the nets that the patch touches, with every
+other net held as special wiring, on M2 to M5 with pins on M1, so that the
+masks from V5 up are those of 1.3. It runs no repair, antenna, placement or
+fill step. A timing, slew or capacitance miss is mended by another choice
+of spares or one more spare buffer. ``runs/metal-eco.rst`` records the
+runs.
