@@ -87,3 +87,21 @@ sculpin_mce_eco2,setup_slack_ns,0.040976
 sculpin_mce_eco2,synth_cells,26889
 sculpin_mce_eco2,timed_endpoints,37424
 sculpin_mce_eco2,wire_length_um,300032
+sculpin_mce_eco3,bench_cycles,8062
+sculpin_mce_eco3,bench_fill_latency_cycles,4
+sculpin_mce_eco3,bench_lane_cells_per_cycle,4
+sculpin_mce_eco3,bench_release_latency_cycles,7
+sculpin_mce_eco3,bench_slot_fill_pct,100
+sculpin_mce_eco3,cell_area_um2,4575.06
+sculpin_mce_eco3,core_area_um2,16964.1
+sculpin_mce_eco3,die_area_um2,43401.7
+sculpin_mce_eco3,excepted_endpoints,11070
+sculpin_mce_eco3,exceptions,51
+sculpin_mce_eco3,hold_slack_ns,0.010884
+sculpin_mce_eco3,max_delays_ns,35.111
+sculpin_mce_eco3,period_ns,1.111
+sculpin_mce_eco3,power_mw,165.355
+sculpin_mce_eco3,setup_slack_ns,0.03889
+sculpin_mce_eco3,synth_cells,26914
+sculpin_mce_eco3,timed_endpoints,37424
+sculpin_mce_eco3,wire_length_um,300279
