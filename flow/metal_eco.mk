@@ -209,3 +209,11 @@ $(METAL_TIMING)/summary.txt: $(foreach release,1.3 1.4,$(foreach mode,$(LAYOUT_M
 
 .PHONY: metal-eco-timing
 metal-eco-timing: $(METAL_TIMING)/summary.txt
+
+# The top keeps the pins of 1.3
+$(METAL_TOP)/lef_pins.txt: scripts/lef_pins.py $(SPARE_TOP)/sculpin_mce.lef $(METAL_TOP)/sculpin_mce.lef
+	python3 scripts/lef_pins.py --signal-order $(SPARE_TOP)/sculpin_mce.lef $(METAL_TOP)/sculpin_mce.lef > $@.part
+	@tail -1 $@.part
+	@mv $@.part $@
+
+metal-eco: $(METAL_TOP)/lef_pins.txt

@@ -34,6 +34,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('before')
     parser.add_argument('after')
+    parser.add_argument('--signal-order', action='store_true',
+                        help='compare the order of signal pins only, for a layout read back from DEF')
     args = parser.parse_args()
 
     order_before, before = read_pins(args.before)
@@ -53,13 +55,19 @@ def main():
     if not order_before:
         print('lef: no pins read')
         faults += 1
+    # A database read back from DEF lists the supply pins first
+    if args.signal_order:
+        supply = re.compile(r'USE (POWER|GROUND)')
+        order_before = [name for name in order_before if not supply.search(before[name])]
+        order_after = [name for name in order_after if not supply.search(after[name])]
     if faults == 0 and order_before != order_after:
         print('lef: pin order differs')
         faults += 1
     if faults:
         print(f'lef: FAIL  {faults} pins differ')
         sys.exit(1)
-    print(f'lef: pass  {len(order_after)} pins equal in name, order, direction, use and shapes')
+    kind = 'signal ' if args.signal_order else ''
+    print(f'lef: pass  {len(after)} pins equal in name, direction, use and shapes, and in {kind}order')
 
 
 if __name__ == '__main__':
