@@ -11,14 +11,16 @@ long edge north. The ports, registers and TAP instructions are specified in
 :doc:`plan`. Figures that depend on the layout are collected in the last
 section, each with the run that measured it.
 
-This is release 1.3, the 1.2 block with spare cells added at both levels.
-The function, ports, pin shapes, pin order, outline, the place of every 1.2
-cell and the scan chains are those of 1.2, as the frozen checks of both
-levels show. The netlists, SPEF, GDS, timing views and SDC files are new,
-so take every view from the 1.3 hand-off. The partition's LEF is the same
-file as in 1.2. Release 1.2 split the drop count: ``DROPS_ROOM`` (0x0006)
-counts only drops for want of room, and ``DROPS_CREDIT`` (0x0008) is new
-(:doc:`interface`, Register port).
+This is release 1.4, the 1.3 block with ``ID`` and the TAP's IDCODE
+changed in the metal layers alone: ``ID`` reads 0x5C0E_0002 and IDCODE
+0x1C0E_0001 (:doc:`interface`, Release identity). The base layers of the
+top, the partition, the ports, pin shapes, pin order, outline, the place of
+every cell and the scan chains are those of 1.3, and the masks from V5 up
+are unchanged. Take the top's netlist, SPEF, GDS, timing views and SDC
+files from the 1.4 hand-off. The partition's views are the 1.3 files, and
+the top's LEF is equal to 1.3's in its pins. Release 1.2 split the drop
+count: ``DROPS_ROOM`` (0x0006) counts only drops for want of room, and
+``DROPS_CREDIT`` (0x0008) is new (:doc:`interface`, Register port).
 
 Views
 -----
@@ -661,7 +663,70 @@ to the loads it must drive, on the metal and via layers alone. A spare flop
 takes its D from the new logic and keeps its clock; take SE and SI off the
 tie too if it is to join a chain, and give the chain map its new order. Run
 the netlist's equivalence against the changed RTL afterwards, because the
-spares are in no synthesized netlist. No metal-only change was made in 1.3.
+spares are in no synthesized netlist.
+
+Release 1.4 used ten spares of the top, all in clusters c04, c05 and c09,
+and none in the partition (``runs/metal-eco.rst``). Their inputs are now
+on signal nets and their outputs drive the change, so they are no longer
+free:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 22 22
+
+   * - spare
+     - use in 1.4
+     - nearest free spare of its type
+     - distance
+   * - ``spare_c04_xor2_1``
+     - XOR before ``reg_rdata[0]``
+     - ``spare_c21_xor2_1``
+     - 19.39 um
+   * - ``spare_c05_xor2_1``
+     - XOR before ``reg_rdata[1]``
+     - ``spare_c22_xor2_1``
+     - 18.95 um
+   * - ``spare_c05_buf_1``
+     - drives the ``ID`` select
+     - ``spare_c06_buf_1``
+     - 19.17 um
+   * - ``spare_c05_nand2_1``
+     - ``ID`` select
+     - ``spare_c05_nand2_2``
+     - 2.27 um
+   * - ``spare_c05_nor2_2``
+     - ``ID`` select
+     - ``spare_c05_nor2_1``
+     - 2.05 um
+   * - ``spare_c05_inv_1``
+     - ``ID`` select
+     - ``spare_c05_inv_2``
+     - 0.49 um
+   * - ``spare_c09_xor2_1``
+     - XOR before the TAP's ``data_shift[28]``
+     - ``spare_c08_xor2_1``
+     - 15.44 um
+   * - ``spare_c09_nand2_1``
+     - IDCODE select
+     - ``spare_c08_nand2_2``
+     - 14.15 um
+   * - ``spare_c09_nand2_2``
+     - IDCODE select
+     - ``spare_c08_nand2_1``
+     - 15.93 um
+   * - ``spare_c09_nor2_1``
+     - IDCODE select
+     - ``spare_c09_nor2_2``
+     - 0.70 um
+
+Every type still has a spare within 20 um of every cell when the used ones
+are counted, but not among the free ones alone. At the west end of the band,
+1027 cells are now more than 20 um from a free ``XOR2xp5`` (34.24 um at
+most), 117 from a free ``BUFx4`` (24.35 um) and 35 from a free
+``NAND2xp5`` (22.71 um). ``spare_reach.txt`` in the top's hand-off folder
+lists the used spares with their pins and every cell beyond 20 um of a free
+spare of some type, with its distance, so that you can plan a later change
+there with a gate built from other spares, such as an XOR from NAND2s.
 
 Estimates
 ---------
