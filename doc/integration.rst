@@ -750,19 +750,19 @@ vendor data:
 Figures of the delivered layout
 -------------------------------
 
-The figures below are those of the release 1.3 layouts, from the sign-off
-runs of ``runs/spare-cells.rst`` (run H), whose routed DEFs the release run
-rebuilt byte for byte (``runs/release-1.3.rst``), against release 1.2. The partition is the
-layout of releases 1.0 to 1.2 with its spares; the top is the 1.2 ECO top
-with its spares.
+The figures below are those of the release 1.4 layouts, from the sign-off
+runs with ``--record`` and the project's scripts on the working build
+(``runs/metal-eco.rst``, run B), against the 1.3 release
+(``runs/release-1.3.rst``). The partition is the 1.3 layout; the top is
+the 1.3 top with the metal-only change.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 30 20
 
    * - figure
+     - 1.4
      - 1.3
-     - 1.2
    * - die, top (um)
      - 329.400 x 131.760
      - the same
@@ -773,17 +773,17 @@ with its spares.
      - 7 x 3 (11 VDD, 10 VSS)
      - the same
    * - setup / hold slack, top, sign-off (ps)
+     - +38.9 / +10.9
      - +41.0 / +10.8
-     - +41.4 / +10.5
    * - setup / hold slack, partition, sign-off (ps)
      - +33.1 / +10.6
      - +33.1 / +10.6
    * - flat setup / hold slack, all modes and corners (ps)
+     - +21.1 / +10.6
      - +24.9 / +10.6
-     - +24.2 / +10.6
    * - flat hold slack in shift at FF (ps)
+     - +11.13
      - +11.09
-     - +10.82
    * - static IR drop, top, VDD / VSS (limit 2.0%)
      - 1.80% / 1.53%
      - 1.80% / 1.53%
@@ -792,10 +792,10 @@ with its spares.
      - 0.26%
    * - power at the workload, block / partition (mW)
      - 165.4 / 34.3
-     - 165.1 / 34.3
-   * - spare clusters, top / partition
-     - 51 / 16
-     - none
+     - 165.4 / 34.3
+   * - spare clusters, top / partition; spares used at the top
+     - 51 / 16; 10
+     - 51 / 16; none
    * - flops a chain
      - 420 to 423
      - 420 to 423
