@@ -148,9 +148,12 @@ nets lies on M1 to M5 and V1 to V4 (one new net on M1 and M2 alone), and
 every other net and every component line equals 1.3's. The masks from V5 up
 are those of 1.3, so a revision of a taped-out 1.3 would need new masks for
 M1 to M5 and V1 to V4 only: nine of the eighteen metal and via masks from
-M1 to V9. The new wiring is longer than the old on the 13 existing nets,
-since the router found the lower layers full and took most of it on M4 and
-M5.
+M1 to V9. Summed from the NETS sections of the two DEFs, the touched nets
+hold 312.4 um of wire in 1.4 (M2 7.8, M3 10.1, M4 221.8, M5 72.6 um)
+against 65.3 um on the 13 of them that exist in 1.3 (M2 30.7, M3 25.7, M4
+8.9 um): with every other net held, the router found M2 and M3 full
+around the clusters and took the new wiring up to M4 and M5. The sign-off
+wire length rose from 300,032 to 300,279 um.
 
 Cost
 ----
