@@ -17,8 +17,11 @@ applies to a copy in ``build/eco3`` after the 1.2 patches. That copy is
 synthesized, and its netlist is the reference against which the routed 1.4
 top is proved equal.
 
-The release run is recorded in ``runs/release-1.4.rst``.
-``signoff/pending`` is empty.
+The release run built everything from a clean checkout of commit
+``1e83dec`` with an empty ``build/`` and gave SIGNOFF PASS with
+``--release`` for ``mce_bank_eco2`` and ``sculpin_mce_eco3``, with every
+project script passing (``runs/release-1.4.rst``). ``signoff/pending`` is
+empty.
 
 The change
 ----------
@@ -203,7 +206,7 @@ Release history
      - ``runs/release-1.3.rst``
    * - 1.4
      - ``ID`` and IDCODE by a metal-only ECO through the spares
-     - see ``runs/release-1.4.rst``
+     - ``1e83dec``
      - ``runs/release-1.4.rst``
 
 The RTL was frozen at commit ``cf6e1d2``. Two changes followed, each with

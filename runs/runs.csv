@@ -67,3 +67,5 @@ release-1.3,mce_bank_eco2,sign-off,33.1,0,10.6,0,0,1661.1,10018,clean checkout o
 release-1.3,sculpin_mce_eco2,sign-off,41.0,0,10.8,0,0,4575.1,34427,clean checkout of 758ed38 with --release in one run; SIGNOFF PASS; DEF d0b86671; cells added 686; nets rerouted 183; IR drop 1.80% and 1.53%; flat 24.9 and 10.6
 metal-eco-A,sculpin_mce_eco3,final,13.5,0,10.7,,0,4575.1,34427,the layout's final report; 22 touched nets routed on M1 to M5; select net from a NOR2xp33 at 316.1 ps of slew at SS against 320
 metal-eco-B,sculpin_mce_eco3,sign-off,38.9,0,10.9,,0,4575.1,34427,BUFx4 drives the shared select (36.6 ps); sign-off with --record SIGNOFF PASS; cells added 0; nets rerouted 23; frozen 15 of 15
+release-1.4,mce_bank_eco2,sign-off,33.1,0,10.6,0,0,1661.1,10018,clean checkout of 1e83dec with --release in one run; SIGNOFF PASS; DEF 23cc1815 as 1.3
+release-1.4,sculpin_mce_eco3,sign-off,38.9,0,10.9,,0,4575.1,34427,clean checkout of 1e83dec with --release in one run; SIGNOFF PASS; DEF 827e16ab; cells added 0; nets rerouted 23; IR drop 1.80% and 1.53%; flat 21.1 and 10.6
