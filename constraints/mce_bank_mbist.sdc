@@ -1,7 +1,7 @@
 # mce_bank memory built-in self-test mode
 
 # Clock
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $::core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -27,14 +27,17 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Boundary with the top
-# Every port is registered in the partition and again in the top. Of the 1076 ps that
-# uncertainty leaves, 800 ps go to the top's flop and the wire across the band, and the
-# partition keeps 276 ps: an input buffer and setup on the way in, clock-to-output and an
+# Every port is registered in the partition and again in the top. Of the $budget ps that
+# uncertainty leaves, $boundary ps go to the top's flop and the wire across the band, and the
+# partition keeps $partition_keep ps: an input buffer and setup on the way in, clock-to-output and an
 # output buffer on the way out. The minimum of 0 leaves hold to the partition.
+set partition_keep 276
+set budget [expr {$::core_period - 35}]
+set boundary [expr {$budget - $partition_keep}]
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max 800 [all_inputs -no_clocks]
+set_input_delay {*}$core -max $boundary [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$core -max 800 [all_outputs]
+set_output_delay {*}$core -max $boundary [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 
 # The tester reads scan_out only while shifting, and each segment leaves through a lockup

@@ -1,7 +1,7 @@
 # sculpin_mce memory built-in self-test mode
 
 # Clocks
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $::core_period [get_ports clk]
 create_clock -name reg_clk -period 4000 [get_ports reg_clk]
 create_clock -name tck -period 20000 [get_ports tck]
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -76,7 +76,7 @@ set_output_delay {*}$tap -clock_fall -min 0 [get_ports tdo]
 # Reset pins are asynchronous and each lands on a two-flop synchronizer of its own clock
 # (trst_n on the asynchronous clears of the TAP). Bound the wire to one period of that
 # clock and drop hold, which has no meaning against an unrelated edge.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $::core_period -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 20000 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n trst_n}]
@@ -84,10 +84,10 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n trst_n}]
 # clk, reg_clk and tck are unrelated. Every crossing is a two-flop synchronizer or data held
 # steady under a synchronized handshake, so bound each direction to the faster period,
 # which keeps the bits of one word together, and drop hold.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay -ignore_clock_latency $::core_period -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $::core_period -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $::core_period -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $::core_period -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

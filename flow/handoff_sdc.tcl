@@ -55,7 +55,23 @@ if {![dict size $references]} {
   error "sdc: $sdc_file has no clock reference to resolve"
 }
 
-# Write the constraints with every reference spelt out and no helper sourced
+# Work out the grade's figures that the constraints compute, in their order
+set figures [dict create ::core_period $::core_period]
+foreach {line name expression} [regexp -all -inline -line {^set (\w+) (?:\[expr \{(.*)\}\]|\d+)$} $sdc_text] {
+  if {$expression eq ""} {
+    set expression [lindex $line 2]
+  }
+  dict for {figure value} $figures {
+    regsub -all "\\$$figure\\M" $expression $value expression
+  }
+  if {[catch {expr $expression} value] || ![string is integer -strict $value]} {
+    error "sdc: $sdc_file computes $name from what is not a whole number of ps: $line"
+  }
+  dict set figures $name $value
+  puts "sdc: $mode $name = $value"
+}
+
+# Write the constraints with every reference and figure spelt out and no helper sourced
 set lines {}
 lappend lines "# $design $mode mode, hand-off constraints"
 lappend lines "# Written by flow/handoff_sdc.tcl from $sdc_file on the routed layout. Each port"
@@ -64,13 +80,17 @@ set pick_words [expr {[llength $pick_corners] > 1 ? "the [join $pick_corners { a
 lappend lines "# nearest the mean arrival of its clock at $pick_words."
 lappend lines ""
 foreach line [split [string trimright $sdc_text \n] \n] {
-  if {[regexp {^source } $line] || [regexp {^set \w+ \[at_mean_arrival \w+\]$} $line]} {
+  if {[regexp {^source } $line] || [regexp {^set \w+ \[at_mean_arrival \w+\]$} $line]
+      || [regexp {^set \w+ (\[expr \{.*\}\]|\d+)$} $line]} {
     continue
+  }
+  dict for {figure value} $figures {
+    regsub -all "\\$$figure\\M" $line $value line
   }
   dict for {name reference} $references {
     set line [string map [list "{*}\$$name " "$reference "] $line]
   }
-  if {[regexp {at_mean_arrival|\{\*\}|^source } $line]} {
+  if {[regexp {at_mean_arrival|\{\*\}|^source |\$::} $line]} {
     error "sdc: $sdc_file keeps a line that cannot be resolved: $line"
   }
   lappend lines $line

@@ -49,6 +49,12 @@ if {$design eq "sculpin_mce"} {
 
 set sdc_file $::env(SDC)
 
+# Core clock period of the grade, in ps, which the constraints read
+if {![info exists ::env(CORE_PERIOD)]} {
+  error "kit: CORE_PERIOD names no core clock period"
+}
+set ::core_period $::env(CORE_PERIOD)
+
 # Read constraints, and stop on one that matches nothing
 proc read_constraints {file} {
   with_output_to_variable messages {read_sdc $file}

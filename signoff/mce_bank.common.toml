@@ -18,15 +18,10 @@ name = "mbist"
 sdc = ["constraints/mce_bank_mbist.sdc"]
 
 # Boundary budgets
-# Every port is registered on both sides. The top's flop and the wire across the band take
-# 800 ps of the cycle, which leaves the partition 276 ps after uncertainty for a buffer and
-# setup, or clock-to-output and a buffer. Shift takes the 4 ns of the top's pins.
-[[timing.port]]
-name = ["*"]
-modes = ["func", "capture", "mbist"]
-input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.8]
-
+# Every port is registered on both sides. The partition keeps 276 ps of the cycle after
+# uncertainty for a buffer and setup, or clock-to-output and a buffer, and the top's flop and
+# the wire across the band take the rest, which each grade's file gives. Shift takes the 4 ns
+# of the top's pins.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -1,8 +1,9 @@
-include = ["signoff/mce_bank.common.toml", "signoff/mce_bank.limits.toml"]
+include = ["signoff/mce_bank.common.toml", "signoff/mce_bank.900mhz.toml", "signoff/mce_bank.limits.toml"]
 design = "designs/mce_bank.json"
 
 # Layout results, moved with -D layout=FOLDER for a trial
 [vars]
+core_period = "1111"
 layout = "build/layout/mce_bank"
 
 [files]

@@ -1,8 +1,9 @@
-include = ["signoff/mce_bank.common.toml", "signoff/mce_bank.limits.toml"]
+include = ["signoff/mce_bank.common.toml", "signoff/mce_bank.900mhz.toml", "signoff/mce_bank.limits.toml"]
 design = "designs/mce_bank.json"
 
 # Release 1.3: spare clusters in the routed 1.1 partition
 [vars]
+core_period = "1111"
 layout = "build/layout/eco2/mce_bank"
 
 [files]

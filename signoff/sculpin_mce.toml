@@ -3,6 +3,7 @@ design = "design.json"
 
 # Layout results, moved with -D for a trial
 [vars]
+core_period = "1111"
 layout = "build/layout/sculpin_mce"
 bank = "build/layout/mce_bank"
 
