@@ -52,6 +52,10 @@ foreach module $blackboxes {
     lappend options -blackbox $module
 }
 read_rtl -top $top {*}$options {*}$sources
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "synth $top: CORE_PERIOD names no core clock period"
+}
+set ::core_period $::env(CORE_PERIOD)
 read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesize
