@@ -33,7 +33,7 @@ $(ECO_RESULTS)/patch.tcl $(ECO_RESULTS)/patch.json $(ECO_RESULTS)/patch.txt &: s
 
 # One stage of the ECO top, redone when its inputs' content changes
 eco_run = @echo "layout: sculpin_mce_eco1 $(1)"; \
-  DESIGN=sculpin_mce RESULTS=$(ECO_RESULTS) SDC=$(2) CORNER=SS ECO_PATCH=$(ECO_RESULTS)/patch.tcl CORE_PERIOD=$(PERIOD_900) \
+  DESIGN=sculpin_mce RESULTS=$(ECO_RESULTS) SDC=$(2) CORNER=SS ECO_PATCH=$(ECO_RESULTS)/patch.tcl GRADE_SDC=$(GRADE_SDC_900) \
   $(PNR) -exit -threads $(PNR_THREADS) -log $(ECO_RESULTS)/$(1).log flow/$(1).tcl > /dev/null \
   || { tail -20 $(ECO_RESULTS)/$(1).log; exit 1; }
 

@@ -49,11 +49,11 @@ if {$design eq "sculpin_mce"} {
 
 set sdc_file $::env(SDC)
 
-# Core clock period of the grade, in ps, which the constraints read
-if {![info exists ::env(CORE_PERIOD)]} {
-  error "kit: CORE_PERIOD names no core clock period"
+# Core clock period of the grade, which the grade's constraints file sets
+if {![info exists ::env(GRADE_SDC)]} {
+  error "kit: GRADE_SDC names no grade"
 }
-set ::core_period $::env(CORE_PERIOD)
+source $::env(GRADE_SDC)
 
 # Read constraints, and stop on one that matches nothing
 proc read_constraints {file} {

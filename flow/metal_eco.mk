@@ -191,7 +191,7 @@ $(METAL_TIMING)/$(1)_$(3)_$(4).log: flow/metal_eco_timing.tcl flow/kit.tcl $(2)/
 	@echo "timing: release $(1) $(3) $(4)"
 	@mkdir -p $$(@D)
 	@DESIGN=sculpin_mce RESULTS=$(2) SDC=constraints/sculpin_mce_$(3).sdc MODE=$(3) CORNER=$(4) \
-	  METAL_PATCH=$(METAL_TOP)/patch.json CORE_PERIOD=$(PERIOD_900) $$(TIMER) flow/metal_eco_timing.tcl > $$@.part 2>&1 || { tail -20 $$@.part; exit 1; }
+	  METAL_PATCH=$(METAL_TOP)/patch.json GRADE_SDC=$(GRADE_SDC_900) $$(TIMER) flow/metal_eco_timing.tcl > $$@.part 2>&1 || { tail -20 $$@.part; exit 1; }
 	@grep -q '^group timing: read ' $$@.part || { echo "timing: constraints/sculpin_mce_$(3).sdc was not read"; exit 1; }
 	@mv $$@.part $$@
 

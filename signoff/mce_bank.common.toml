@@ -1,21 +1,4 @@
-# Sculpin-MCE partition: modes, budgets, memories and scan of every layout of mce_bank
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/mce_bank_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mce_bank_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/mce_bank_capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mce_bank_mbist.sdc"]
+# Sculpin-MCE partition: budgets, memories and scan of every layout of mce_bank
 
 # Boundary budgets
 # Every port is registered on both sides. The partition keeps 276 ps of the cycle after

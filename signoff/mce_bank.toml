@@ -3,7 +3,6 @@ design = "designs/mce_bank.json"
 
 # Layout results, moved with -D layout=FOLDER for a trial
 [vars]
-core_period = "1111"
 layout = "build/layout/mce_bank"
 
 [files]

@@ -3,7 +3,6 @@ design = "designs/mce_bank.json"
 
 # Release 1.3: spare clusters in the routed 1.1 partition
 [vars]
-core_period = "1111"
 layout = "build/layout/eco2/mce_bank"
 
 [files]

@@ -1,21 +1,4 @@
-# Sculpin-MCE top level: modes, views, crossings, scan and bumps of every layout of the top
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/sculpin_mce_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sculpin_mce_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/sculpin_mce_capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/sculpin_mce_mbist.sdc"]
+# Sculpin-MCE top level: views, crossings, scan and bumps of every layout of the top
 
 # Scan inputs outside shift take the traffic budget
 [[timing.port]]

@@ -1,9 +1,8 @@
-include = ["signoff/sculpin_mce.common.toml", "signoff/sculpin_mce.limits.toml"]
+include = ["signoff/sculpin_mce.common.toml", "signoff/sculpin_mce.900mhz.toml", "signoff/sculpin_mce.limits.toml"]
 design = "design.json"
 
 # Layout results, moved with -D for a trial
 [vars]
-core_period = "1111"
 layout = "build/layout/sculpin_mce"
 bank = "build/layout/mce_bank"
 

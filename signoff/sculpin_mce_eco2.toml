@@ -1,9 +1,8 @@
-include = ["signoff/sculpin_mce.common.toml", "signoff/sculpin_mce.limits.toml"]
+include = ["signoff/sculpin_mce.common.toml", "signoff/sculpin_mce.900mhz.toml", "signoff/sculpin_mce.limits.toml"]
 design = "build/eco1/design.json"
 
 # Release 1.3: spare clusters in the routed 1.2 top, over the 1.3 partition
 [vars]
-core_period = "1111"
 layout = "build/layout/eco2/sculpin_mce"
 bank = "build/layout/eco2/mce_bank"
 

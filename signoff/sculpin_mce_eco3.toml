@@ -1,10 +1,9 @@
-include = ["signoff/sculpin_mce.common.toml", "signoff/sculpin_mce.limits.toml"]
+include = ["signoff/sculpin_mce.common.toml", "signoff/sculpin_mce.900mhz.toml", "signoff/sculpin_mce.limits.toml"]
 design = "build/eco3/design.json"
 
 # Release 1.4: the revision ID by a metal-only change through the 1.3
 # spares, over the 1.3 partition
 [vars]
-core_period = "1111"
 layout = "build/layout/eco3/sculpin_mce"
 bank = "build/layout/eco2/mce_bank"
 

@@ -1,0 +1,4 @@
+# 900 MHz grade
+
+# Core clock period, ps
+set ::core_period 1111
