@@ -52,10 +52,10 @@ foreach module $blackboxes {
     lappend options -blackbox $module
 }
 read_rtl -top $top {*}$options {*}$sources
-if {![info exists ::env(CORE_PERIOD)]} {
-    error "synth $top: CORE_PERIOD names no core clock period"
+if {![info exists ::env(GRADE_SDC)]} {
+    error "synth $top: GRADE_SDC names no grade"
 }
-set ::core_period $::env(CORE_PERIOD)
+source $::env(GRADE_SDC)
 read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesize

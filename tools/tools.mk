@@ -35,7 +35,7 @@ tools-present:
 build/synth/mce_bank/netlist.v: tools/synth.tcl constraints/mce_bank_func.sdc $(BANK_RTL)
 	@echo "synth: mce_bank"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	CORE_PERIOD=$(PERIOD_900) $(GATESYN) tools/synth.tcl mce_bank $(@D) constraints/mce_bank_func.sdc \
+	GRADE_SDC=$(GRADE_SDC_900) $(GATESYN) tools/synth.tcl mce_bank $(@D) constraints/mce_bank_func.sdc \
 	  "fakeregfile_128x64" "" "" $(SYNTH_THREADS) $(BANK_RTL) 2>&1 | tee $(@D)/synth.log
 	@test -s $@
 
@@ -45,7 +45,7 @@ build/synth/mce_bank/netlist.v: tools/synth.tcl constraints/mce_bank_func.sdc $(
 build/synth/sculpin_mce/netlist.v: tools/synth.tcl constraints/sculpin_mce_func.sdc $(TOP_RTL) $(BANK_RTL) $(BANK_SYNTH_VIEW)
 	@echo "synth: sculpin_mce"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	CORE_PERIOD=$(PERIOD_900) $(GATESYN) tools/synth.tcl sculpin_mce $(@D) constraints/sculpin_mce_func.sdc \
+	GRADE_SDC=$(GRADE_SDC_900) $(GATESYN) tools/synth.tcl sculpin_mce $(@D) constraints/sculpin_mce_func.sdc \
 	  "fakeram7_64x28 fakeram_256x64" "mce_bank" "$(BANK_SYNTH_VIEW)" $(SYNTH_THREADS) $(TOP_RTL) $(BANK_RTL) \
 	  2>&1 | tee $(@D)/synth.log
 	@test -s $@
@@ -55,7 +55,7 @@ build/synth/sculpin_mce_eco1/netlist.v: tools/synth.tcl constraints/sculpin_mce_
   $(BANK_SYNTH_VIEW)
 	@echo "synth: sculpin_mce, patched copy"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	CORE_PERIOD=$(PERIOD_900) $(GATESYN) tools/synth.tcl sculpin_mce $(@D) constraints/sculpin_mce_func.sdc \
+	GRADE_SDC=$(GRADE_SDC_900) $(GATESYN) tools/synth.tcl sculpin_mce $(@D) constraints/sculpin_mce_func.sdc \
 	  "fakeram7_64x28 fakeram_256x64" "mce_bank" "$(BANK_SYNTH_VIEW)" $(SYNTH_THREADS) \
 	  $(addprefix $(ECO_COPY)/src/,$(TOP_RTL) $(BANK_RTL)) 2>&1 | tee $(@D)/synth.log
 	@test -s $@
@@ -95,23 +95,23 @@ build/synth/sculpin_mce_eco3/netlist.v: tools/synth.tcl constraints/sculpin_mce_
   $(BANK_SYNTH_VIEW)
 	@echo "synth: sculpin_mce, release 1.4 copy"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	CORE_PERIOD=$(PERIOD_900) $(GATESYN) tools/synth.tcl sculpin_mce $(@D) constraints/sculpin_mce_func.sdc \
+	GRADE_SDC=$(GRADE_SDC_900) $(GATESYN) tools/synth.tcl sculpin_mce $(@D) constraints/sculpin_mce_func.sdc \
 	  "fakeram7_64x28 fakeram_256x64" "mce_bank" "$(BANK_SYNTH_VIEW)" $(SYNTH_THREADS) \
 	  $(addprefix $(ID_COPY)/src/,$(TOP_RTL) $(BANK_RTL)) 2>&1 | tee $(@D)/synth.log
 	@test -s $@
 
 # Synthesis of the 1.0 GHz grade at its own period, with SLVT cells available
-build/synth/mce_bank_grade/netlist.v: tools/synth.tcl constraints/mce_bank_func.sdc $(GRADE_COPY)/src/applied
+build/synth/mce_bank_grade/netlist.v: tools/synth.tcl constraints/mce_bank_func.sdc $(GRADE_SDC_1000) $(GRADE_COPY)/src/applied
 	@echo "synth: mce_bank, 1.0 GHz grade"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	CORE_PERIOD=$(GRADE_PERIOD) SYNTH_SLVT=1 $(GATESYN) tools/synth.tcl mce_bank $(@D) constraints/mce_bank_func.sdc \
+	GRADE_SDC=$(GRADE_SDC_1000) SYNTH_SLVT=1 $(GATESYN) tools/synth.tcl mce_bank $(@D) constraints/mce_bank_func.sdc \
 	  "fakeregfile_128x64" "" "" $(SYNTH_THREADS) $(addprefix $(GRADE_COPY)/src/,$(BANK_RTL)) 2>&1 | tee $(@D)/synth.log
 	@test -s $@
 
-build/synth/sculpin_mce_grade/netlist.v: tools/synth.tcl constraints/sculpin_mce_func.sdc $(GRADE_COPY)/src/applied
+build/synth/sculpin_mce_grade/netlist.v: tools/synth.tcl constraints/sculpin_mce_func.sdc $(GRADE_SDC_1000) $(GRADE_COPY)/src/applied
 	@echo "synth: sculpin_mce, 1.0 GHz grade"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	CORE_PERIOD=$(GRADE_PERIOD) SYNTH_SLVT=1 $(GATESYN) tools/synth.tcl sculpin_mce $(@D) constraints/sculpin_mce_func.sdc \
+	GRADE_SDC=$(GRADE_SDC_1000) SYNTH_SLVT=1 $(GATESYN) tools/synth.tcl sculpin_mce $(@D) constraints/sculpin_mce_func.sdc \
 	  "fakeram7_64x28 fakeram_256x64" "mce_bank" "" $(SYNTH_THREADS) \
 	  $(addprefix $(GRADE_COPY)/src/,$(TOP_RTL) $(BANK_RTL)) 2>&1 | tee $(@D)/synth.log
 	@test -s $@
