@@ -16,6 +16,7 @@ TOP_RTL := $(filter-out $(BANK_RTL),$(ALL_RTL))
 LEVELS = mce_bank sculpin_mce
 
 include eco/eco.mk
+include grade/grade.mk
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
@@ -26,7 +27,7 @@ include sim/spares.mk
 EARLY_INPUT_mce_bank ?= build/synth/mce_bank/netlist.v
 EARLY_INPUT_sculpin_mce ?= build/synth/sculpin_mce/netlist.v
 
-.PHONY: all synth equiv early signoff signoff-1.3 signoff-1.2 ci clean model cases
+.PHONY: all synth equiv early signoff signoff-1.4 handoff-1.4 signoff-1.3 signoff-1.2 ci clean model cases
 
 all: synth equiv $(LAYOUT_ALL)
 
@@ -42,16 +43,33 @@ build/signoff-%.early.log: $$(EARLY_INPUT_$$*) signoff/%.toml $$(wildcard constr
 	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff-$*.early 2>&1 | tee $@.part
 	@mv $@.part $@
 
-# Full sign-off of release 1.4, partition first. SIGNOFF_FLAGS=--release
-# gives the release run.
+# Full sign-off of the grade that GRADE names, partition first: release 2.0,
+# or release 1.4 with GRADE=1.4. SIGNOFF_FLAGS=--release gives the release run.
 SIGNOFF_FLAGS ?=
-signoff: $(LAYOUT_SIGNOFF) $(LAYOUT)/sculpin_mce/ir_estimate.log
+ifeq ($(GRADE),1.4)
+signoff: signoff-1.4
+
+signoff-1.4: $(LAYOUT_SIGNOFF) $(LAYOUT)/sculpin_mce/ir_estimate.log
 	python3 scripts/power_sources.py check $(LAYOUT)/sculpin_mce/power_sources.toml signoff/sculpin_mce.common.toml
 	python3 scripts/eco_frozen.py check $(ECO_RESULTS)/patch.json signoff/sculpin_mce_eco1.toml
 	$(MAKE) sim-netlist sim-skid checks flat-timing cases spares-rederive metal-rederive metal-eco-timing
 	$(MAKE) sim-reset SIM_BUILD=build/sim-1.3 TOP_SOURCE=$(ECO_COPY)/src SIM_NETLIST_sculpin_mce=$(SPARE_TOP)/final.v
 	signoff run signoff/mce_bank_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank_eco2.log
 	signoff run signoff/sculpin_mce_eco3.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_eco3.log
+
+handoff-1.4: handoff
+else
+signoff: $(GRADE_SIGNOFF)
+	python3 scripts/power_sources.py check $(GRADE_TOP)/power_sources.toml signoff/sculpin_mce.common.toml
+	$(MAKE) sim-netlist sim-skid checks flat-timing cases grade-cases
+	signoff run signoff/mce_bank_1ghz.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank_1ghz.log
+	signoff run signoff/sculpin_mce_1ghz.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_1ghz.log
+
+# Release 1.4 in a make of its own, whose hand-off, simulations and checks
+# read the 1.4 levels
+signoff-1.4 handoff-1.4:
+	$(MAKE) GRADE=1.4 $@
+endif
 
 # Sign-off of the two 1.3 configurations on their own databases
 signoff-1.3: $(filter-out flat-timing handoff,$(LAYOUT_SIGNOFF_1_3))

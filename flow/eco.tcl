@@ -2,7 +2,7 @@
 
 # A later round in another mode reads this one's output under other names
 if {![info exists eco_in]} {
-  set eco_in 9_route
+  set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "9_route"}]
   set eco_out 10_eco
   set eco_name eco
 }
@@ -17,6 +17,35 @@ read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+
+# Take the scan exits to another Vt where the grade asks for it. The
+# partition times scan_out in shift alone, while the top times it in every
+# mode against 100 ps before the next edge, which is short at 1000 ps.
+if {[info exists ::env(SCAN_EXIT_VT)]} {
+  set exits {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_lockup_*_exit [$inst getName]]} {
+      lappend exits $inst
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend exits [$iterm getInst]
+      }
+    }
+  }
+  foreach inst $exits {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_$::env(SCAN_EXIT_VT) name
+    set twin [[ord::get_db] findMaster $name]
+    if {$twin eq "NULL"} {
+      error "eco: no cell $name for [$inst getName]"
+    }
+    $inst swapMaster $twin
+  }
+  puts "eco: [llength $exits] scan exit cells taken to $::env(SCAN_EXIT_VT)"
+}
 
 # Count the setup, hold, slew, load and fanout violations left
 set setup [sta::worst_slack_cmd max]
@@ -55,6 +84,37 @@ if {$setup >= 0 && $hold * 1e12 >= $hold_margin && !$limit_faults} {
   }
 
   global_route -start_incremental
+
+  # Where the grade asks for it, take out the hold buffers of failing setup
+  # paths whose hold keeps the margin without them. Hold repair before the
+  # routed clock tree put some on inputs whose hold no longer needs them.
+  set reclaimed {}
+  if {[info exists ::env(ECO_HOLD_RECLAIM)]} {
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set name [get_full_name [get_property $point pin]]
+        if {![regexp {^(hold\d+)/A$} $name -> buffer] || [$block findInst $buffer] eq "NULL"} continue
+        set hold_end [find_timing_paths -path_delay min -through [get_pins $buffer/Y] -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $hold_end]} continue
+        set arrivals {}
+        foreach hold_point [get_property $hold_end points] {
+          dict set arrivals [get_full_name [get_property $hold_point pin]] [get_property $hold_point arrival]
+        }
+        set delay [expr {[dict get $arrivals $buffer/Y] - [dict get $arrivals $buffer/A]}]
+        set left [expr {[get_property $hold_end slack] - $delay}]
+        if {$left < $hold_margin + $::env(ECO_HOLD_RECLAIM)} continue
+        set inst [$block findInst $buffer]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend reclaimed [[$iterm getNet] getName]
+          }
+        }
+        remove_buffers $buffer
+        puts [format "eco: removed %s, hold %.1f ps left" $buffer $left]
+      }
+    }
+  }
+
   if {$limit_faults} {
     repair_design -case_ports
   }
@@ -90,6 +150,12 @@ if {$setup >= 0 && $hold * 1e12 >= $hold_margin && !$limit_faults} {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  foreach name $reclaimed {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
   dict for {name net} $touched {

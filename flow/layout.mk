@@ -42,7 +42,7 @@ STITCH_EXTRA_sculpin_mce = $(LAYOUT)/mce_bank/scan_segments.txt
 TIMED_EXTRA_mce_bank =
 TIMED_EXTRA_sculpin_mce = $(VIEWS_mce_bank)
 
-LAYOUT_COMMON = flow/kit.tcl flow/open.tcl flow/routing_layers.tcl
+LAYOUT_COMMON = flow/kit.tcl flow/open.tcl flow/routing_layers.tcl $(GRADE_SDC_900) $(GRADE_SDC_1000)
 TIMED_COMMON = $(LAYOUT_COMMON) flow/report.tcl
 
 # Cell and memory views for the GDS merge. The kit ships no layout for the
@@ -55,16 +55,17 @@ KLAYOUT_LEFS_mce_bank = $(KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeregfile_128x64 fakeram7_64x28 fakeram_256x64,$(KIT)/lef/$(macro).lef)
 KLAYOUT_LEFS_sculpin_mce = $(KLAYOUT_LEFS_mce_bank) $(LAYOUT)/mce_bank/mce_bank.lef
 
-# Core clock period of the grade that a folder belongs to, in ps, and the
-# netlist and settings of a folder where they are not its level's
-PERIOD_900 = 1111
-core_period = $(if $(filter $(GRADE_LAYOUT)/%,$(1)),$(GRADE_PERIOD),$(PERIOD_900))
+# Constraints file of the grade that a folder belongs to, which sets the
+# core clock period, and the netlist and settings of a folder where they
+# are not its level's
+GRADE_SDC_900 = constraints/grade_900.sdc
+grade_sdc = $(if $(filter $(GRADE_LAYOUT)/%,$(1)),$(GRADE_SDC_1000),$(GRADE_SDC_900))
 folder_netlist = $(or $(NETLIST_$(2)),$(LAYOUT_NETLIST_$(1)))
 
 # Run one stage script of one level, in the level's folder or the one given
 layout_run = @echo "layout: $(1) $(2)$(if $(4), $(4))$(if $(filter-out $(LAYOUT)/$(1),$(5)), in $(5))"; \
   DESIGN=$(1) RESULTS=$(or $(5),$(LAYOUT)/$(1)) NETLIST=$(call folder_netlist,$(1),$(or $(5),$(LAYOUT)/$(1))) \
-  SDC=$(3) CORNER=$(or $(4),SS) CORE_PERIOD=$(call core_period,$(or $(5),$(LAYOUT)/$(1))) \
+  SDC=$(3) CORNER=$(or $(4),SS) GRADE_SDC=$(call grade_sdc,$(or $(5),$(LAYOUT)/$(1))) \
   $(SETTINGS_$(or $(5),$(LAYOUT)/$(1))) $(PNR) -exit -threads $(PNR_THREADS) -log $(or $(5),$(LAYOUT)/$(1))/$(2)$(if $(4),_$(4)).log flow/$(2).tcl > /dev/null \
   || { tail -20 $(or $(5),$(LAYOUT)/$(1))/$(2)$(if $(4),_$(4)).log; exit 1; }
 
@@ -152,7 +153,7 @@ $(call layout_stage,$(1),final,flow/final.tcl $(TIMED_COMMON) $(LAYOUT)/$(1)/11_
 $(LAYOUT)/$(1)/check.log: $(LAYOUT)/$(1)/6_place.odb flow/check_floorplan.tcl flow/scan_common.tcl \
   flow/kit.tcl flow/routing_layers.tcl $(STITCH_EXTRA_$(1))
 	@echo "layout: $(1) floorplan check"
-	@DESIGN=$(1) RESULTS=$(LAYOUT)/$(1) SDC=$(LAYOUT_SDC_$(1)) CHECK_INPUT=$(LAYOUT)/$(1)/6_place.odb CORE_PERIOD=$(PERIOD_900) \
+	@DESIGN=$(1) RESULTS=$(LAYOUT)/$(1) SDC=$(LAYOUT_SDC_$(1)) CHECK_INPUT=$(LAYOUT)/$(1)/6_place.odb GRADE_SDC=$(GRADE_SDC_900) \
 	  $(PNR) -exit -threads $(PNR_THREADS) -log $$@.part flow/check_floorplan.tcl > /dev/null \
 	  || { cat $$@.part; exit 1; }
 	@mv $$@.part $$@
@@ -180,7 +181,7 @@ $(LAYOUT)/cases/$(1).log: tests/cases/$(1).tcl $(LAYOUT)/sculpin_mce/6_place.odb
 	@CASE_INPUT=$(LAYOUT)/sculpin_mce/6_place.odb CASE_OUTPUT=$$(@D)/$(1).odb \
 	  $(PNR) -exit $$< > $$(@D)/$(1)_input.log 2>&1 || { cat $$(@D)/$(1)_input.log; exit 1; }
 	@grep '^case:' $$(@D)/$(1)_input.log
-	@if DESIGN=sculpin_mce RESULTS=$(LAYOUT)/sculpin_mce SDC=$(LAYOUT_SDC_sculpin_mce) CHECK_INPUT=$$(@D)/$(1).odb CORE_PERIOD=$(PERIOD_900) \
+	@if DESIGN=sculpin_mce RESULTS=$(LAYOUT)/sculpin_mce SDC=$(LAYOUT_SDC_sculpin_mce) CHECK_INPUT=$$(@D)/$(1).odb GRADE_SDC=$(GRADE_SDC_900) \
 	    $(PNR) -exit -threads $(PNR_THREADS) -log $$@.part flow/check_floorplan.tcl > /dev/null 2>&1; then \
 	  grep '^check' $$@.part; echo "layout: the floorplan check passed the bad input $(1)"; exit 1; fi
 	@grep -q '^check $(2) *FAIL' $$@.part || { grep '^check' $$@.part; \
@@ -227,3 +228,4 @@ EQUIV_NETLIST_mce_bank = $(LAYOUT)/mce_bank/6_place.v
 include flow/functional_eco.mk
 include flow/spares.mk
 include flow/metal_eco.mk
+include flow/grade.mk

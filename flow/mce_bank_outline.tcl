@@ -39,6 +39,11 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {max($core_area / $core_height, $least_width)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 
+# Take a fixed core where the grade gives one
+if {[info exists ::env(CORE_SIZE)]} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
+
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \

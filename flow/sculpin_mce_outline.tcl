@@ -32,6 +32,11 @@ set stack [expr {2 * $margin + $bank_height + $corridor + $desc_height + $rows_a
 set die_height [expr {ceil($stack / $row_height - 1e-6) * $row_height}]
 set die_width [expr {$ratio * $die_height}]
 
+# Take a fixed die where the grade gives one
+if {[info exists ::env(DIE_SIZE)]} {
+  lassign $::env(DIE_SIZE) die_width die_height
+}
+
 # Give the width left by the partitions to three channels and two edge
 # margins. The margins carry no wires between partitions, so they stay
 # narrower than the channels.

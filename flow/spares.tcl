@@ -1,12 +1,14 @@
 # Spare cell clusters on a routed level
 
-set stage_in 0_base.odb
+set spare_in [expr {[info exists ::env(SPARE_IN)] ? $::env(SPARE_IN) : "0_base"}]
+set spare_out [expr {[info exists ::env(SPARE_OUT)] ? $::env(SPARE_OUT) : "9_route"}]
+set stage_in $spare_in.odb
 set stage_corners {SS FF}
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/report.tcl
 source $flow_dir/scan_common.tcl
 
-read_spef $results/0_base.spef
+read_spef $results/$spare_in.spef
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
@@ -741,8 +743,8 @@ filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 global_connect
 check_placement
 
-write_db $results/9_route.odb
+write_db $results/$spare_out.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/9_route.spef
-read_spef $results/9_route.spef
+write_spef $results/$spare_out.spef
+read_spef $results/$spare_out.spef
 report_stage spares
