@@ -134,7 +134,7 @@ $(call layout_stage,$(1),scan_swap,flow/scan_swap.tcl flow/scan_common.tcl $(LAY
 $(call layout_stage,$(1),global_place,flow/global_place.tcl $(LAYOUT_COMMON) \
   $(LAYOUT)/$(1)/3_scan.odb,4_gplace.odb)
 $(call layout_stage,$(1),scan_stitch,flow/scan_stitch.tcl flow/scan_common.tcl $(LAYOUT_COMMON) \
-  $(LAYOUT)/$(1)/4_gplace.odb $(STITCH_EXTRA_$(1)),5_stitch.odb)
+  $(LAYOUT)/$(1)/4_gplace.odb $(STITCH_EXTRA_$(1)),5_stitch.odb scan_segments.txt)
 $(call layout_stage,$(1),place,flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT)/$(1)/5_stitch.odb,\
   6_place.odb 6_place.def 6_place.v)
 $(call layout_stage,$(1),clock_tree,flow/clock_tree.tcl flow/scan_common.tcl $(TIMED_COMMON) \
