@@ -43,7 +43,7 @@ $(call folder_stage,$(1),$(2),scan_swap,flow/scan_swap.tcl flow/scan_common.tcl 
   3_scan.odb)
 $(call folder_stage,$(1),$(2),global_place,flow/global_place.tcl $(LAYOUT_COMMON) $(2)/3_scan.odb,4_gplace.odb)
 $(call folder_stage,$(1),$(2),scan_stitch,flow/scan_stitch.tcl flow/scan_common.tcl $(LAYOUT_COMMON) \
-  $(2)/4_gplace.odb $(GRADE_STITCH_$(1)),5_stitch.odb scan_segments.txt)
+  $(2)/4_gplace.odb $(GRADE_STITCH_$(1)),5_stitch.odb scan_segments.txt $(STITCH_OUT_$(1)))
 $(call folder_stage,$(1),$(2),place,flow/place.tcl $(LAYOUT_COMMON) $(2)/5_stitch.odb,6_place.odb 6_place.def 6_place.v)
 $(call folder_stage,$(1),$(2),clock_tree,flow/clock_tree.tcl flow/scan_common.tcl $(TIMED_COMMON) \
   $(2)/6_place.odb $(GRADE_TIMED_$(1)),7_cts.odb)

@@ -39,6 +39,7 @@ LAYOUT_EXTRA_mce_bank =
 LAYOUT_EXTRA_sculpin_mce = $(LAYOUT)/mce_bank/mce_bank.lef $(LAYOUT)/mce_bank/mce_bank_ss.lib
 STITCH_EXTRA_mce_bank =
 STITCH_EXTRA_sculpin_mce = $(LAYOUT)/mce_bank/scan_segments.txt
+STITCH_OUT_sculpin_mce = scan_chains.txt
 TIMED_EXTRA_mce_bank =
 TIMED_EXTRA_sculpin_mce = $(VIEWS_mce_bank)
 
@@ -134,7 +135,7 @@ $(call layout_stage,$(1),scan_swap,flow/scan_swap.tcl flow/scan_common.tcl $(LAY
 $(call layout_stage,$(1),global_place,flow/global_place.tcl $(LAYOUT_COMMON) \
   $(LAYOUT)/$(1)/3_scan.odb,4_gplace.odb)
 $(call layout_stage,$(1),scan_stitch,flow/scan_stitch.tcl flow/scan_common.tcl $(LAYOUT_COMMON) \
-  $(LAYOUT)/$(1)/4_gplace.odb $(STITCH_EXTRA_$(1)),5_stitch.odb scan_segments.txt)
+  $(LAYOUT)/$(1)/4_gplace.odb $(STITCH_EXTRA_$(1)),5_stitch.odb scan_segments.txt $(STITCH_OUT_$(1)))
 $(call layout_stage,$(1),place,flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT)/$(1)/5_stitch.odb,\
   6_place.odb 6_place.def 6_place.v)
 $(call layout_stage,$(1),clock_tree,flow/clock_tree.tcl flow/scan_common.tcl $(TIMED_COMMON) \
