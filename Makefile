@@ -61,7 +61,7 @@ handoff-1.4: handoff
 else
 signoff: $(GRADE_SIGNOFF)
 	python3 scripts/power_sources.py check $(GRADE_TOP)/power_sources.toml signoff/sculpin_mce.common.toml
-	$(MAKE) sim-netlist sim-skid checks flat-timing cases grade-cases
+	$(MAKE) sim-netlist sim-skid checks flat-timing cases
 	signoff run signoff/mce_bank_1ghz.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank_1ghz.log
 	signoff run signoff/sculpin_mce_1ghz.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_1ghz.log
 
@@ -83,7 +83,8 @@ signoff-1.2: $(filter-out flat-timing handoff,$(LAYOUT_SIGNOFF_1_2))
 	signoff run signoff/sculpin_mce_eco1.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_eco1.log
 
 # Bad inputs that the project's own checks must reject
-cases: checks-cases handoff-cases sim-skid-case sim-reset-case floorplan-cases flat-cases spare-cases metal-cases
+cases: checks-cases handoff-cases sim-skid-case sim-reset-case floorplan-cases flat-cases spare-cases metal-cases \
+  grade-cycle-cases
 
 # Reference-count models, outside CI
 model:
@@ -96,6 +97,9 @@ ci: tools-present
 	@echo "ci: design and bench of the release 1.4 copy"
 	$(MAKE) id-copy
 	signoff run signoff/sculpin_mce_eco3.toml --only lock,design,bench --out build/signoff-sculpin_mce_eco3.ci
+	@echo "ci: design and bench of the release 2.0 copy"
+	$(MAKE) grade-copy
+	signoff run signoff/sculpin_mce_1ghz.toml --only lock,design,bench --out build/signoff-sculpin_mce_1ghz.ci
 	@echo "ci: synthesis"
 	$(MAKE) synth
 	@echo "ci: partition through global placement"

@@ -617,7 +617,7 @@ Release identity
 
 A release is identified by ``ID``, read through the register port, and by
 the IDCODE, read through the TAP. The IDCODE's version field, bits [31:28],
-is 0 up to release 1.3 and 1 from release 1.4.
+is 0 up to release 1.3, 1 in release 1.4 and 2 in release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -635,6 +635,14 @@ is 0 up to release 1.3 and 1 from release 1.4.
      - 0x5C0E_0002
      - 0x1C0E_0001
      - with ``DROPS_CREDIT`` at 0x0008
+   * - 2.0
+     - 0x5C0E_0002
+     - 0x2C0E_0001
+     - as 1.4
+
+Release 2.0 is the 1.0 GHz speed grade of release 1.4. It is a die of its
+own, with its own scan chain map and test program, so the tester tells it
+from 1.4 by the IDCODE. Its register map and ``ID`` are those of 1.4.
 
 When ``ID`` reads 0x5C0E_0001, probe 0x0008 before you use
 ``DROPS_CREDIT``. Releases 1.2 and 1.3 hold the counter, and 1.0 and 1.1

@@ -155,10 +155,16 @@ $(eval $(call check_case,hold_buffers,hold_padding))
 
 checks-cases: $(foreach check,$(CHECKS),$(CHECK_BUILD)/cases/$(check).log)
 
-# Skid queue occupancy in every bench run, on the RTL, with the bench one level below the monitor
+# Skid queue occupancy in every bench run, on the RTL, with the bench one level below the monitor.
+# SKID_SOURCE names the folder that holds rtl/ and tb/, the checkout or a patched copy, which is
+# made first where the copy has a rule.
+SKID_SOURCE ?= .
 SKID_BUILD = $(SIM_BUILD)/skid
 SKID_BENCH := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
-SKID_SOURCES = $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ALL_RTL) $(SIM_MODELS) $(SKID_BENCH) sim/skid_monitor_tb.sv
+skid_file = $(patsubst ./%,%,$(addprefix $(SKID_SOURCE)/,$(1)))
+SKID_COPY = $(filter-out ./applied,$(SKID_SOURCE)/applied)
+SKID_SOURCES = $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(call skid_file,$(ALL_RTL) $(SIM_MODELS) $(SKID_BENCH)) sim/skid_monitor_tb.sv
 
 # One line a run: a name made from its plusargs, a tab, the plusargs
 $(SKID_BUILD)/runs.txt: design.json
@@ -171,8 +177,9 @@ $(SKID_BUILD)/runs.txt: design.json
 	@mv $@.part $@
 
 # Run each bench run under the monitor, then fail if any run failed
-$(SKID_BUILD)/summary.txt: $(SKID_BUILD)/runs.txt $(SKID_SOURCES)
+$(SKID_BUILD)/summary.txt: $(SKID_BUILD)/runs.txt $(SKID_COPY) $(SKID_SOURCES)
 	@test -n "$(SIM_GATE)" || { echo "sim: the tool layer sets no SIM_GATE"; exit 1; }
+	@echo "sim: skid runs on the RTL and bench in $(SKID_SOURCE)"
 	@printf '%s\n' $(SKID_SOURCES) > $(SKID_BUILD)/files.f
 	@printf '%-64s %6s %6s %6s %6s %6s  %s\n' run bank0 bank1 bank2 bank3 peak result > $@.part
 	@failed=0; \
@@ -200,25 +207,26 @@ $(SKID_BUILD)/summary.txt: $(SKID_BUILD)/runs.txt $(SKID_SOURCES)
 	if [ $$failed -ne 0 ]; then echo "sim: $$failed skid runs failed"; exit 1; fi
 	@mv $@.part $@
 
-# A shorter skid made from the committed RTL, which the monitor must reject under the sub-bank run.
+# A shorter skid made from the RTL under test, which the monitor must reject under the sub-bank run.
 # The stress holds 12 requests with a pop in the same cycle, so 11 entries overflow.
 SKID_CASE_ENTRIES ?= 11
 SKID_CASE = $(SKID_BUILD)/case_$(SKID_CASE_ENTRIES)
+SKID_REQ_IN = $(call skid_file,rtl/bank/bank_req_in.v)
 
-$(SKID_CASE)/bank_req_in.v: rtl/bank/bank_req_in.v
+$(SKID_CASE)/bank_req_in.v: $(SKID_COPY) $(SKID_REQ_IN)
 	@mkdir -p $(@D)
 	entries=$(SKID_CASE_ENTRIES); used=$$((13 * entries)); \
 	sed -e "s/SKID_LAST = 4'd12;/SKID_LAST = 4'd$$((entries - 1));/" \
 	  -e "s/i < 13; i = i + 1) begin : g_skid/i < $$entries; i = i + 1) begin : g_skid/" \
-	  -e "s/skid_entries\[207:169\] = 39'd0;/skid_entries[207:$$used] = $$((208 - used))'d0;/" $< > $@.part
-	@changed=$$(diff $< $@.part | grep -c '^>' || true); \
-	test "$$changed" -eq 3 || { echo "sim: the skid case changed $$changed lines of $<, not 3"; exit 1; }
+	  -e "s/skid_entries\[207:169\] = 39'd0;/skid_entries[207:$$used] = $$((208 - used))'d0;/" $(SKID_REQ_IN) > $@.part
+	@changed=$$(diff $(SKID_REQ_IN) $@.part | grep -c '^>' || true); \
+	test "$$changed" -eq 3 || { echo "sim: the skid case changed $$changed lines of $(SKID_REQ_IN), not 3"; exit 1; }
 	@mv $@.part $@
 
 $(SKID_CASE)/sim.log: $(SKID_CASE)/bank_req_in.v $(SKID_SOURCES)
 	@test -n "$(SIM_GATE)" || { echo "sim: the tool layer sets no SIM_GATE"; exit 1; }
 	@echo "sim: skid case, $(SKID_CASE_ENTRIES) entries under the sub-bank run, which the monitor must reject"
-	@printf '%s\n' $(subst rtl/bank/bank_req_in.v,$<,$(SKID_SOURCES)) > $(@D)/files.f
+	@printf '%s\n' $(subst $(SKID_REQ_IN),$<,$(SKID_SOURCES)) > $(@D)/files.f
 	@if $(SIM_GATE) -f $(@D)/files.f $(SIM_TOP) skid_monitor_tb +test=subbank > $@.part 2>&1; then \
 	  grep -E '^(skid|FIGURE skid)' $@.part || true; echo "sim: the monitor passed a $(SKID_CASE_ENTRIES)-entry skid"; exit 1; \
 	fi
