@@ -102,6 +102,7 @@ SPARE_DB_mce_bank = $(GRADE_BANK)/final.odb
 SPARE_DB_sculpin_mce = $(GRADE_TOP)/final.odb
 HANDOFF = build/handoff-2.0
 SIM_BUILD = build/grade/sim
+SKID_SOURCE = $(GRADE_COPY)/src
 CHECK_BUILD = build/grade/checks
 export GRADE_SDC = $(GRADE_SDC_1000)
 else ifeq ($(GRADE),1.4)
