@@ -27,7 +27,7 @@ include sim/spares.mk
 EARLY_INPUT_mce_bank ?= build/synth/mce_bank/netlist.v
 EARLY_INPUT_sculpin_mce ?= build/synth/sculpin_mce/netlist.v
 
-.PHONY: all synth equiv early signoff signoff-1.4 handoff-1.4 signoff-1.3 signoff-1.2 ci clean model cases
+.PHONY: all synth equiv early early-grade signoff signoff-1.4 handoff-1.4 signoff-1.3 signoff-1.2 ci clean model cases
 
 all: synth equiv $(LAYOUT_ALL)
 
@@ -42,6 +42,11 @@ build/signoff-%.early.log: $$(EARLY_INPUT_$$*) signoff/%.toml $$(wildcard constr
 	@echo "early sign-off: $* on $(EARLY_INPUT_$*)"
 	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff-$*.early 2>&1 | tee $@.part
 	@mv $@.part $@
+
+# Early sign-off of the 1.0 GHz grade: the placed partition and the top's netlist
+EARLY_INPUT_mce_bank_1ghz = $(GRADE_BANK)/6_place.def
+EARLY_INPUT_sculpin_mce_1ghz = $(GRADE_NETLIST_sculpin_mce)
+early-grade: build/signoff-mce_bank_1ghz.early.log build/signoff-sculpin_mce_1ghz.early.log
 
 # Full sign-off of the grade that GRADE names, partition first: release 2.0,
 # or release 1.4 with GRADE=1.4. SIGNOFF_FLAGS=--release gives the release run.
@@ -83,8 +88,12 @@ signoff-1.2: $(filter-out flat-timing handoff,$(LAYOUT_SIGNOFF_1_2))
 	signoff run signoff/sculpin_mce_eco1.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_eco1.log
 
 # Bad inputs that the project's own checks must reject
-cases: checks-cases handoff-cases sim-skid-case sim-reset-case floorplan-cases flat-cases spare-cases metal-cases \
-  grade-cycle-cases
+CASES = checks-cases handoff-cases sim-skid-case sim-reset-case floorplan-cases flat-cases spare-cases
+ifeq ($(GRADE),1.4)
+cases: $(CASES) metal-cases
+else
+cases: $(CASES) grade-cycle-cases
+endif
 
 # Reference-count models, outside CI
 model:
@@ -112,6 +121,9 @@ ci: tools-present
 	@echo "ci: floorplan and scan targets"
 	@test -n "$(CI_CHECKS)" || { echo "ci: flow/layout.mk names no floorplan check (CI_CHECKS)"; exit 1; }
 	$(MAKE) $(CI_CHECKS)
+	@echo "ci: release 2.0 partition through placement, its floorplan check and early sign-off of both levels"
+	$(MAKE) $(GRADE_BANK)/6_place.odb $(GRADE_BANK)/check.log
+	$(MAKE) early-grade
 
 clean:
 	rm -rf build/synth build/equiv build/signoff-*

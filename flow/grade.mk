@@ -111,17 +111,23 @@ else
 $(error GRADE names 2.0 or 1.4, not $(GRADE))
 endif
 
-# The partition keeps the pins of 1.1, and the top the pins of 1.4
-$(GRADE_BANK)/lef_pins.txt: scripts/lef_pins.py $(LAYOUT)/mce_bank/mce_bank.lef $(GRADE_BANK)/mce_bank.lef
-	python3 scripts/lef_pins.py --signal-order $(LAYOUT)/mce_bank/mce_bank.lef $(GRADE_BANK)/mce_bank.lef > $@.part
-	@tail -1 $@.part
-	@mv $@.part $@
-$(GRADE_TOP)/lef_pins.txt: scripts/lef_pins.py $(METAL_TOP)/sculpin_mce.lef $(GRADE_TOP)/sculpin_mce.lef
-	python3 scripts/lef_pins.py --signal-order $(METAL_TOP)/sculpin_mce.lef $(GRADE_TOP)/sculpin_mce.lef > $@.part
-	@tail -1 $@.part
-	@mv $@.part $@
+# Both levels keep the pins of 1.1, which 1.2 to 1.4 keep by their own
+# frozen checks. The top's are also compared with 1.4's LEF, which takes
+# the 1.x layouts in full (make grade-lef-1.4).
+define grade_pins
+$(GRADE_LAYOUT)/$(1)/lef_pins$(2).txt: scripts/lef_pins.py $(3) $(GRADE_LAYOUT)/$(1)/$(1).lef
+	python3 scripts/lef_pins.py --signal-order $(3) $(GRADE_LAYOUT)/$(1)/$(1).lef > $$@.part
+	@tail -1 $$@.part
+	@mv $$@.part $$@
 
+endef
+$(eval $(call grade_pins,mce_bank,,$(LAYOUT)/mce_bank/mce_bank.lef))
+$(eval $(call grade_pins,sculpin_mce,,$(LAYOUT)/sculpin_mce/sculpin_mce.lef))
+$(eval $(call grade_pins,sculpin_mce,_1.4,$(METAL_TOP)/sculpin_mce.lef))
+
+.PHONY: grade-lef-1.4
 grade: $(GRADE_BANK)/lef_pins.txt $(GRADE_TOP)/lef_pins.txt
+grade-lef-1.4: $(GRADE_TOP)/lef_pins_1.4.txt
 
 # Release 2.0 signs off both grade levels against the routed 1.1 levels
 GRADE_SIGNOFF = grade $(LAYOUT)/mce_bank/final.def $(LAYOUT)/sculpin_mce/final.def \
