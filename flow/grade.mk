@@ -9,14 +9,14 @@ GRADE_NETLIST_sculpin_mce = build/synth/sculpin_mce_grade/netlist.v
 NETLIST_$(GRADE_BANK) = $(GRADE_NETLIST_mce_bank)
 NETLIST_$(GRADE_TOP) = $(GRADE_NETLIST_sculpin_mce)
 
-# Both outlines stay at 1.4's, so that pins and LEF stay too. The spares go
+# Both outlines and every pin stay at 1.1's, which 1.2 to 1.4 keep. The spares go
 # into the routed level, as in 1.3, and the timing ECO follows them. The
 # partition's scan exits are SLVT, because the top times scan_out in every
 # mode, and the top's ECO takes out hold buffers that failing setup paths
 # carry without need.
 GRADE_SETTINGS = SPARE_IN=9_route SPARE_OUT=9_spares ECO_IN=9_spares
-SETTINGS_$(GRADE_BANK) = CORE_SIZE="73.44 73.44" SCAN_EXIT_VT=SL $(GRADE_SETTINGS)
-SETTINGS_$(GRADE_TOP) = DIE_SIZE="329.4 131.76" ECO_HOLD_RECLAIM=5 $(GRADE_SETTINGS)
+SETTINGS_$(GRADE_BANK) = CORE_SIZE="73.44 73.44" PIN_SOURCE=$(LAYOUT)/mce_bank/final.def SCAN_EXIT_VT=SL $(GRADE_SETTINGS)
+SETTINGS_$(GRADE_TOP) = DIE_SIZE="329.4 131.76" PIN_SOURCE=$(LAYOUT)/sculpin_mce/final.def ECO_HOLD_RECLAIM=5 $(GRADE_SETTINGS)
 
 # The top reads the grade's partition
 GRADE_BANK_VIEWS = $(GRADE_BANK)/mce_bank.lef $(foreach corner,ss tt ff,$(GRADE_BANK)/mce_bank_$(corner).lib)
@@ -36,7 +36,7 @@ $(GRADE_LAYOUT)/%/settings.txt: FORCE
 
 define grade_level
 $(call folder_stage,$(1),$(2),floorplan,flow/floorplan.tcl flow/taps.tcl flow/$(1)_outline.tcl \
-  flow/$(1)_macros.tcl flow/$(1)_pins.tcl flow/kit.tcl $(2)/settings.txt $(GRADE_NETLIST_$(1)) $(LAYOUT_SDC_$(1)) \
+  flow/$(1)_macros.tcl flow/$(1)_pins.tcl flow/pins_from_def.tcl flow/kit.tcl $(2)/settings.txt $(LAYOUT)/$(1)/final.def $(GRADE_NETLIST_$(1)) $(LAYOUT_SDC_$(1)) \
   $(GRADE_EXTRA_$(1)),1_floorplan.odb)
 $(call folder_stage,$(1),$(2),grid,flow/grid.tcl flow/$(1)_grid.tcl $(LAYOUT_COMMON) $(2)/1_floorplan.odb,2_grid.odb)
 $(call folder_stage,$(1),$(2),scan_swap,flow/scan_swap.tcl flow/scan_common.tcl $(LAYOUT_COMMON) $(2)/2_grid.odb,\
