@@ -106,6 +106,7 @@ SKID_SOURCE = $(GRADE_COPY)/src
 CHECK_BUILD = build/grade/checks
 export GRADE_SDC = $(GRADE_SDC_1000)
 else ifeq ($(GRADE),1.4)
+CHECK_BUILD = build/checks
 export GRADE_SDC = $(GRADE_SDC_900)
 else
 $(error GRADE names 2.0 or 1.4, not $(GRADE))

@@ -29,9 +29,9 @@ $(foreach level,mce_bank sculpin_mce,$(eval $(call handoff_copy,$(level),spares.
 endif
 
 # The top's used spares and the reach left of the free ones, from the
-# reach check. sim/sim.mk sets CHECK_BUILD after this file is read.
+# reach check of the grade under hand-off, whose folder flow/grade.mk sets.
 ifdef METAL_TOP
-$(eval $(call handoff_copy,sculpin_mce,spare_reach.txt,build/checks/sculpin_mce/spare_reach.txt))
+$(eval $(call handoff_copy,sculpin_mce,spare_reach.txt,$(CHECK_BUILD)/sculpin_mce/spare_reach.txt))
 endif
 
 # Hand-off reports and checks. Each tool session runs on at most four
