@@ -9,9 +9,10 @@ review that the first answers had left open, R16 is a derivation that
 the RTL did not match, and R17 comes from the review of the smaller outline
 of release 1.1. R18 to R21 come from the review of the functional ECO of
 release 1.2, R22 to R25 from the review of the spare cells of release
-1.3, and R26 from the review of the metal-only change of release 1.4. The specification in :doc:`plan` and :doc:`interface`
-carries every fix below, and you will find the test or run that covers each
-fault in the last column.
+1.3, and R26 from the review of the metal-only change of release 1.4.
+R27 to R31 come from the review of release 2.0, the 1.0 GHz grade. The
+specification in :doc:`plan` and :doc:`interface` carries every fix below,
+and you will find the test or run that covers each fault in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -355,10 +356,98 @@ fault in the last column.
        signoff``; a source with ``ID_VALUE`` renamed, which the extraction
        rejects (``make sim-reset-case``); and the hand-off's TAP table
        check on the 1.4 top.
+   * - R27
+     - medium
+     - The means of closing the grade were to be chosen from its first
+       placement at 1000 ps. Setup at placement counts estimated wires and
+       ideal clocks, so it names other paths, by other amounts, than the
+       routed layout. Means chosen from it aim at paths
+       that close by themselves and can miss the ones that remain.
+     - The gap is read from the routed 1.4 databases and their sign-off
+       reports: every setup endpoint that would fail or come near failing
+       once 111 ps are taken off its slack, grouped by cone, each group
+       with the means that its worst path calls for.
+     - ``runs/speed-grade.rst``, section Gap at 1000 ps, and the runs
+       after it. Runs 1 and 2 were started before the endpoint list was
+       finished, and the record reads them against it afterwards.
+   * - R28
+     - high
+     - The partition outline is derived from its synthesized area at 54%
+       utilization (:doc:`plan`, Size). Synthesis at 1000 ps with SLVT
+       cells changes that area, so a derived outline, and the top's die
+       that rests on it, would differ from 1.4's. The pins move as well:
+       the pin placer follows the netlist, and the grade's partition came
+       out with 157 of its 205 pins moved. A chip built for 1.4 could then
+       not take 2.0 in its place.
+     - Both outlines are fixed at 1.4's (partition core 73.44 x 73.44 um,
+       die 75.6 x 75.6 um, top die 329.4 x 131.76 um). Every signal pin of
+       both levels is placed at the centre, size and layer of its shape in
+       the routed 1.1 layout (``PIN_SOURCE``), and the floorplan stops
+       where a port is left without one.
+     - The ``[frozen]`` check of ports, pins, pin order and outline
+       against the routed 1.1 levels in ``signoff/mce_bank_1ghz.toml`` and
+       ``signoff/sculpin_mce_1ghz.toml``. The floorplan check of both grade
+       levels. The LEF pin comparisons of both levels against 1.1's LEF
+       (``build/layout/grade/*/lef_pins.txt``) and of the top against
+       1.4's (``make grade-lef-1.4``), each of which must report every pin
+       equal in name, direction, use, shapes and signal order.
+   * - R29
+     - high
+     - At 1000 ps the cheapest fix for a port path short of time is one
+       register stage more. Ahead of the copy-read pins it moves a copy
+       read from t+4 to t+5 of its slot, and ahead of the return pins a
+       return from t+7 to t+8, which still meet the limits of 5 and 8
+       cycles but not the cycles that a buffer manager built for 1.4
+       expects. A stage on the request or hold path also lengthens the
+       hold loop on which the 13-entry skid rests (R16).
+     - The grade keeps every register stage of 1.4, and its RTL differs
+       from 1.4's only in the IDCODE version. The bench fails a copy read
+       that does not leave in t+4 of its slot and a return without
+       contention that does not leave in t+7.
+     - ``make grade-cycle-cases``, which passes only when the latency run
+       passes the grade at 7 and 4 cycles and fails each of the two bad
+       copies (one register stage more ahead of the copy-read pins, or of
+       the return pins) with the message of its cycle rule. ``make
+       sim-skid`` on the grade's copy (``SKID_SOURCE=build/grade/src``,
+       set by ``GRADE=2.0``), in which every bench run must pass without
+       a skid overflow.
+   * - R30
+     - medium
+     - The top's static drop was 1.80% of its 2.0% at the 900 MHz
+       workload. The switching current grows with the clock, so at 1 GHz
+       the same grid is left with little or no margin.
+     - The requirement stays 3% at 1.25 times full-rate power, now with
+       ``clk`` at 1 GHz, split 2.0% for the top and 0.4% for the
+       partition. Where the top needs more metal, the lever is the M7
+       straps over the band, which leaves the supply pins on M9 and the
+       chip's bump plan as they are.
+     - The sign-off ``ir`` check of ``mce_bank_1ghz`` and
+       ``sculpin_mce_1ghz``, whose design files give ``clk`` at 1.0 ns.
+   * - R31
+     - high
+     - The constraints gave the clock period and the maximum delays of
+       the reset pins and the clock crossings as 1111 ps, and the
+       partition's boundary as 800 ps, all as literals. A grade that changed the clock
+       alone would bound resets and crossings by a period that the chip
+       does not run, and would give the partition 165 ps of the 276 ps it
+       needs. A computed period in the hand-off SDC, on the other hand,
+       is not plain SDC, and a chip's timer cannot read it.
+     - One constraints file per grade sets the core period, and the
+       clock, every bound of one core period and the partition's boundary
+       split are computed from it. The hand-off SDC writer resolves the
+       period and the computed figures and drops the lines that compute
+       them (:doc:`plan`, 1.0 GHz grade).
+     - The hand-off SDC comparison of both grades, in which the port
+       slacks from the hand-off SDC must match those from the project's
+       constraints (``sdc_comparison.txt`` of ``build/handoff`` and
+       ``build/handoff-2.0``). The 1.4 hand-off SDC, LEF and Liberty
+       written again after the change and compared byte for byte with
+       the working build's (``runs/speed-grade.rst``).
 
 A bench run is one named run of the top-level testbench
 ``tb/sculpin_mce_tb.sv``. R7 to R9 are covered by timing, power grid and
-floorplan checks instead, since the testbench cannot see them. The reference
+floorplan checks instead, since the testbench cannot see them, and so are
+R28, R30 and R31 by layout, power grid and constraint checks. The reference
 count ordering behind R4, R11 and R12 is also model-checked, and you can rerun
 the models with ``make model``. The same command checks variants of the
 sub-bank model without forwarding, match blocking, the masked write-back or

@@ -22,13 +22,18 @@ the top's LEF is equal to 1.3's in its pins. Release 1.2 split the drop
 count: ``DROPS_ROOM`` (0x0006) counts only drops for want of room, and
 ``DROPS_CREDIT`` (0x0008) is new (:doc:`interface`, Register port).
 
+Release 2.0 is the same block with a 1.0 GHz core clock, laid out afresh on
+the outline and pins of 1.4. What differs for you is described under The
+1.0 GHz grade.
+
 Views
 -----
 
-``make handoff`` copies the views of both levels from the routed layouts into
-``build/handoff/sculpin_mce/`` and ``build/handoff/mce_bank/``, and writes the
-results of its checks on them to ``build/handoff/checks.txt``. A hierarchical
-chip needs only the ``sculpin_mce`` folder. The partition's views are there
+``make handoff-1.4`` copies the views of both levels from the routed layouts
+into ``build/handoff/sculpin_mce/`` and ``build/handoff/mce_bank/``, and
+writes the results of its checks on them to ``build/handoff/checks.txt``.
+``make handoff`` does the same for release 2.0 in ``build/handoff-2.0/``.
+A hierarchical chip needs only the ``sculpin_mce`` folder. The partition's views are there
 for flat timing and for looking inside the block.
 
 .. list-table::
@@ -727,6 +732,83 @@ most), 117 from a free ``BUFx4`` (24.35 um) and 35 from a free
 lists the used spares with their pins and every cell beyond 20 um of a free
 spare of some type, with its distance, so that you can plan a later change
 there with a gate built from other spares, such as an XOR from NAND2s.
+
+The 1.0 GHz grade
+-----------------
+
+Release 2.0 runs ``clk`` at 1000 ps in func, capture and mbist. Its
+function, register map, ``ID`` and port cycles are those of 1.4. A copy read
+still answers its slot offer in t+4, and a return without contention still
+leaves in t+7, so a buffer manager built for 1.4 works with 2.0 as it is.
+Both levels were synthesized and laid out again, so 2.0 is a die of its
+own. The 900 MHz block stays available as release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - 2.0
+     - 1.4
+   * - ``clk`` in func, capture and mbist
+     - 1000 ps
+     - 1111 ps
+   * - ``reg_clk``, ``tck``, shift
+     - 4 ns, 20 ns, 10 ns
+     - the same
+   * - port budgets
+     - as in :doc:`interface`, Port timing
+     - the same
+   * - maximum delay of ``rst_n`` and of the clock crossings
+     - 1000 ps
+     - 1111 ps
+   * - ``ID``, IDCODE
+     - 0x5C0E_0002, 0x2C0E_0001
+     - 0x5C0E_0002, 0x1C0E_0001
+   * - outline, die
+     - 329.4 x 131.76 um
+     - the same
+   * - signal pins
+     - those of 1.1, in the LEF
+     - the same
+   * - views
+     - ``build/handoff-2.0/`` (``make handoff``)
+     - ``build/handoff/`` (``make handoff-1.4``)
+
+The LEF of 2.0 has the outline and the pins of 1.4, supply pins included.
+Every signal pin was placed where the routed 1.1 layout has it, with the
+same size and layer, and the LEF pin comparisons of the grade check both
+levels against 1.1 and the top against 1.4. You can therefore put 2.0 in
+the place of 1.4 without a change to the chip's floorplan or to the routes
+to its pins. The 48 nm placement grid under Pins applies as before.
+
+Take every other view from ``build/handoff-2.0/``, for the partition as well
+as for the top, because neither level is the 1.4 layout. The files and
+checks are those listed under Views. The Liberty views are written with the
+func constraints at 1000 ps. The SDC files give the period and the
+partition's boundary as plain numbers, and their port budgets name
+registers of the 2.0 layout, so never read them with 1.4's netlist or
+Liberty views, nor 1.4's with these.
+
+The port budgets keep their figures in picoseconds, so the chip's side of
+each port keeps the time that it had with 1.4 while its own cycle is
+111 ps shorter. ``scan_out`` outside shift is still settled 100 ps before
+the next rising edge of ``clk``. Reset pins and clock crossings are bounded
+by one core period, 1000 ps.
+
+The tester tells 2.0 from 1.4 by the IDCODE's version field (2). The scan
+chains follow the rules under Scan, but the flops in them are those of the
+new netlist, so 2.0 has its own chain map (``scan_chains.txt`` in
+``build/handoff-2.0/sculpin_mce/``) and needs a test program of its own.
+Capture runs at speed with ``clk`` at 1000 ps. MBIST takes the same steps
+and the same 2,587 edges of ``clk``, which last 2.59 us at 1 GHz.
+
+Both levels hold the spare clusters of 1.3 on the same grids, and none of
+them is used (``spares.txt`` of each level). The IR drop of 2.0 is
+checked at the workload with ``clk`` at 1 GHz against the same split of
+2.0% for the top and 0.4% for the partition. The figures of the 2.0
+layouts, from its slacks to its drops, power and chain lengths, are
+recorded in ``runs/release-2.0.rst``.
 
 Estimates
 ---------

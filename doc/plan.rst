@@ -8,7 +8,9 @@ keeps a 4-bit reference count for each of the 32,768 buffer cells, returns
 freed pointers, and fills idle buffer read slots with copy reads. It is built
 in ASAP7 at 900 MHz (1111 ps) as one top level, ``sculpin_mce``, over four
 copies of one hardened partition, ``mce_bank`` (``u_bank0`` to ``u_bank3``).
-What is seen at the ports and registers is specified in :doc:`interface`.
+Release 2.0 is a second speed grade of the same design at 1.0 GHz (see
+1.0 GHz grade). What is seen at the ports and registers is specified in
+:doc:`interface`.
 
 Rates
 -----
@@ -614,3 +616,125 @@ masks from V5 up are those of 1.3. It runs no repair, antenna, placement or
 fill step. A timing, slew or capacitance miss is mended by another choice
 of spares or one more spare buffer. ``runs/metal-eco.rst`` records the
 runs.
+
+1.0 GHz grade
+-------------
+
+Release 2.0 is a second speed grade of the 1.4 design, with ``clk`` at
+1000 ps in func, capture and mbist. Four lane cells a cycle then carry
+4.0 G cells/s against the pipe's 3.57 G cells/s. ``reg_clk`` (4 ns),
+``tck`` (20 ns) and the shift clock (10 ns) are unchanged, and the 900 MHz
+grade stays released as 1.4. The RTL is that of 1.4 with IDCODE version 2
+(0x2C0E_0001), and ``ID`` stays 0x5C0E_0002. Every port keeps the cycles of
+1.4 exactly: a copy read leaves in t+4 of its slot and a return in t+7. No
+register stage is added to close timing, because a stage would move these
+cycles or lengthen the hold loop on which the skid depth rests.
+
+Every other limit is that of 1.4: 35 ps setup and 8 ps hold uncertainty,
+5% on-chip variation, sign-off at SS and FF, SLVT at most 28% of cells,
+hold buffers under 8% of cell area, 32 chains within 2% with lockup
+latches, March C- on all 26 macros at the core clock, and routing on M1 to
+M5 in the partition and M1 to M7 at the top. The static drop limit is 3%
+at 1.25 times full-rate power with ``clk`` at 1 GHz, split 2.0% for the top
+and 0.4% for the partition as derived under Power grid and IR drop.
+
+Budgets at 1000 ps
+~~~~~~~~~~~~~~~~~~
+
+The port budgets keep their absolute figures (500 ps in, 445 ps and 555 ps
+out, 2 ns on the register port and 10 ns on the TAP), so the period's loss
+of 111 ps falls entirely inside the block. After 35 ps of setup
+uncertainty the paths inside have:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - path
+     - port budget
+     - 1111 ps
+     - 1000 ps
+   * - one ``clk`` cycle after uncertainty
+     -
+     - 1076 ps
+     - 965 ps
+   * - ``lane_*``, ``slot_*``, ``enq_*``, ``desc_ready``, ``scan_in`` to
+       the first register
+     - 500 ps
+     - 576 ps
+     - 465 ps
+   * - register to ``copy_*``, ``ret_*``, ``lane_hold``, ``enq_hold``
+     - 445 ps
+     - 631 ps
+     - 520 ps
+   * - register to ``desc_valid``, ``desc_data``
+     - 555 ps
+     - 521 ps
+     - 410 ps
+   * - partition boundary, inside the partition
+     -
+     - 276 ps
+     - 276 ps
+   * - partition boundary, the top's flop and the wire across the band
+     -
+     - 800 ps
+     - 689 ps
+   * - reset pins and clock crossings, maximum delay
+     -
+     - 1111 ps
+     - 1000 ps
+
+The partition keeps its 276 ps at both periods (an input buffer and setup
+on the way in, clock-to-output and an output buffer on the way out), so
+the top's side of every boundary path takes the whole loss. Outside shift,
+``scan_out`` must still be settled 100 ps before the next rising edge of
+``clk``. It leaves its partition through an exit lockup latch
+that opens on the falling edge and runs across the band to the east edge, so
+the partition's exit latches and ``scan_out`` port buffers are SLVT. The
+partition times ``scan_out`` only in shift and would otherwise leave them
+as placed.
+
+Core period
+~~~~~~~~~~~
+
+The core period is set in one constraints file per grade:
+``constraints/grade_900.sdc`` sets ``::core_period`` to 1111 and
+``constraints/grade_1000.sdc`` to 1000. Func, capture and mbist of every
+sign-off configuration read that file before the level's own constraints.
+The constraints take the clock, the reset and crossing bounds and the
+partition's boundary split from it, with ``partition_keep`` at 276 and the
+boundary at the period less 35 ps and 276 ps. Synthesis and every layout
+script source the file that ``GRADE_SDC`` names and stop without one. Make
+sets it for each build folder: the folders under ``build/layout/grade``
+take ``grade_1000.sdc`` and every other folder ``grade_900.sdc``.
+
+The sign-off command does not pass a configuration's variables to the
+constraints, so each partition configuration also states the boundary of
+its grade in its port budget (0.8 ns for 1.x, 0.689 ns for 2.0). A change
+of the split must be made in both places.
+
+The hand-off SDC must stay plain SDC. Its writer resolves the period and
+every figure that the constraints compute into numbers and drops the lines
+that compute them. Written again on the 1.4 databases after this change,
+all twelve func, capture and mbist hand-off SDCs came out byte for byte
+equal to the 1.4 hand-off of the working build.
+
+Outlines and pins
+~~~~~~~~~~~~~~~~~
+
+Both levels are laid out afresh from synthesis at 1000 ps with SLVT cells
+available, in ``build/layout/grade``. The outlines are not derived again
+from the grade's area as under Size. They are fixed at those of 1.4
+(partition core 73.44 x 73.44 um and die 75.6 x 75.6 um, top die 329.4 x
+131.76 um), so that 2.0 drops into a chip floorplan made for 1.4. The pin
+placer follows the netlist and would move the pins, so every signal pin of
+both levels is instead placed at the centre, size and layer of its shape
+in the routed 1.1 layout (``PIN_SOURCE``). The floorplan stops where a port
+is left without a shape. Each level's LEF must then equal 1.1's in every
+pin and in signal order, and the top's must equal 1.4's as well, which the
+LEF pin comparisons of the grade check.
+
+The 1.3 spare clusters are placed after routing by the same script and on
+the same grids, and the timing ECO follows them. The top's ECO may take
+out a hold buffer of a failing setup path where that path keeps 10 ps of
+hold without it.
