@@ -22,6 +22,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 include sim/sim.mk
 include sim/spares.mk
+include flow/grade_compare.mk
 
 # Inputs of the early sign-off run: a placed layout where the flow gives one
 EARLY_INPUT_mce_bank ?= build/synth/mce_bank/netlist.v
@@ -92,7 +93,7 @@ CASES = checks-cases handoff-cases sim-skid-case sim-reset-case floorplan-cases 
 ifeq ($(GRADE),1.4)
 cases: $(CASES) metal-cases
 else
-cases: $(CASES) grade-cycle-cases
+cases: $(CASES) grade-cycle-cases grade-compare-case
 endif
 
 # Reference-count models, outside CI

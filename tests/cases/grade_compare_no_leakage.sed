@@ -1,0 +1,1 @@
+/^  "leakage_power_mw": /d
