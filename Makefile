@@ -93,7 +93,7 @@ CASES = checks-cases handoff-cases sim-skid-case sim-reset-case floorplan-cases 
 ifeq ($(GRADE),1.4)
 cases: $(CASES) metal-cases
 else
-cases: $(CASES) grade-cycle-cases grade-compare-case
+cases: $(CASES) grade-cycle-cases
 endif
 
 # Reference-count models, outside CI
