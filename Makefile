@@ -20,6 +20,7 @@ include grade/grade.mk
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
+include flow/grade_gap.mk
 include sim/sim.mk
 include sim/spares.mk
 include flow/grade_compare.mk
