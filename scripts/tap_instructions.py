@@ -331,10 +331,11 @@ def compare(rtl, doc, register_id):
         if by_release:
             releases = doc["releases"]["releases"]
             title = doc["releases"]["title"]
-            for name in ("id", "idcode"):
-                values = [release[name] for release in releases]
-                check(len(set(values)) == len(values),
-                      f"each release in {title!r} has its own {name.upper()}: {', '.join(f'0x{v:08X}' for v in values)}")
+            # ID names the register map, which two releases may share; the tester
+            # tells the dies apart by IDCODE alone
+            values = [release["idcode"] for release in releases]
+            check(len(set(values)) == len(values),
+                  f"each release in {title!r} has its own IDCODE: {', '.join(f'0x{v:08X}' for v in values)}")
             matches = [release for release in releases if release["idcode"] == rtl_value]
             if len(matches) != 1:
                 check(False, f"{row['name']} captures 0x{rtl_value or 0:08X}, which {len(matches)} releases"
