@@ -61,10 +61,13 @@ signoff-1.4: $(LAYOUT_SIGNOFF) $(LAYOUT)/sculpin_mce/ir_estimate.log
 	python3 scripts/eco_frozen.py check $(ECO_RESULTS)/patch.json signoff/sculpin_mce_eco1.toml
 	$(MAKE) sim-netlist sim-skid checks flat-timing cases spares-rederive metal-rederive metal-eco-timing
 	$(MAKE) sim-reset SIM_BUILD=build/sim-1.3 TOP_SOURCE=$(ECO_COPY)/src SIM_NETLIST_sculpin_mce=$(SPARE_TOP)/final.v
+	cd $(HANDOFF) && sha1sum -c $(CURDIR)/runs/handoff-1.4.sha1
 	signoff run signoff/mce_bank_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank_eco2.log
 	signoff run signoff/sculpin_mce_eco3.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_eco3.log
 
+# 1.4's hand-off SDC, LEF and Liberty must equal those of the 1.4 release
 handoff-1.4: handoff
+	cd $(HANDOFF) && sha1sum -c $(CURDIR)/runs/handoff-1.4.sha1
 else
 signoff: $(GRADE_SIGNOFF)
 	python3 scripts/power_sources.py check $(GRADE_TOP)/power_sources.toml signoff/sculpin_mce.common.toml
