@@ -16,7 +16,8 @@ NETLIST_$(GRADE_TOP) = $(GRADE_NETLIST_sculpin_mce)
 # carry without need.
 GRADE_SETTINGS = SPARE_IN=9_route SPARE_OUT=9_spares ECO_IN=9_spares
 SETTINGS_$(GRADE_BANK) = CORE_SIZE="73.44 73.44" PIN_SOURCE=$(LAYOUT)/mce_bank/final.def SCAN_EXIT_VT=SL $(GRADE_SETTINGS)
-SETTINGS_$(GRADE_TOP) = DIE_SIZE="329.4 131.76" PIN_SOURCE=$(LAYOUT)/sculpin_mce/final.def ECO_HOLD_RECLAIM=5 $(GRADE_SETTINGS)
+SETTINGS_$(GRADE_TOP) = DIE_SIZE="329.4 131.76" PIN_SOURCE=$(LAYOUT)/sculpin_mce/final.def SPARE_GAPS=1 ECO_HOLD_RECLAIM=5 \
+  $(GRADE_SETTINGS)
 
 # The top reads the grade's partition
 GRADE_BANK_VIEWS = $(GRADE_BANK)/mce_bank.lef $(foreach corner,ss tt ff,$(GRADE_BANK)/mce_bank_$(corner).lib)
@@ -100,6 +101,7 @@ BANK_RESULTS = $(GRADE_BANK)
 BANK_CONFIG = signoff/mce_bank_1ghz.toml
 SPARE_DB_mce_bank = $(GRADE_BANK)/final.odb
 SPARE_DB_sculpin_mce = $(GRADE_TOP)/final.odb
+SPARE_CLUSTERS_sculpin_mce = 52
 HANDOFF = build/handoff-2.0
 SIM_BUILD = build/grade/sim
 SKID_SOURCE = $(GRADE_COPY)/src

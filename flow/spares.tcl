@@ -604,6 +604,70 @@ foreach cluster $clusters {
   incr index
 }
 
+# Where the layout asks for it, add a cluster wherever a logic cell is left
+# with no spare of some kind within the reach. A level laid out afresh can
+# leave the cells beside a memory beyond the clusters of the grid.
+proc uncovered_cells {} {
+  set left {}
+  foreach centre $::cell_centres {
+    lassign $centre x y
+    set nearest {}
+    foreach cluster $::clusters {
+      if {abs($x - [dict get $cluster gx]) + abs($y - [dict get $cluster gy]) > $::reach + 2 * $::cluster_spread} continue
+      foreach inst [dict get $cluster cells] {
+        regexp {^spare_c\d+_([a-z0-9]+)_\d+$} [$inst getName] -> token
+        lassign [centre_of [$inst getBBox]] cx cy
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {![dict exists $nearest $token] || $d < [dict get $nearest $token]} {
+          dict set nearest $token $d
+        }
+      }
+    }
+    set worst 0.0
+    foreach {token count cell} $::cluster_cells {
+      set worst [expr {max($worst, [dict exists $nearest $token] ? [dict get $nearest $token] : Inf)}]
+    }
+    if {$worst > $::reach} {
+      lappend left [list $x $y $worst]
+    }
+  }
+  return [lsort -real -decreasing -index 2 $left]
+}
+if {[info exists ::env(SPARE_GAPS)]} {
+  set uncovered [uncovered_cells]
+  while {[llength $uncovered]} {
+    lassign [lindex $uncovered 0] x y worst
+    set sum_x 0.0
+    set sum_y 0.0
+    set near 0
+    foreach cell $uncovered {
+      lassign $cell cx cy
+      if {abs($cx - $x) + abs($cy - $y) <= $reach} {
+        set sum_x [expr {$sum_x + $cx}]
+        set sum_y [expr {$sum_y + $cy}]
+        incr near
+      }
+    }
+    set gx [expr {$sum_x / $near}]
+    set gy [expr {$sum_y / $near}]
+    lappend clusters [dict create name [format c%02d [llength $clusters]] px $gx py $gy gx $gx gy $gy group "" off 1 \
+      cells {} flops {}]
+    lassign [best_move $gx $gy] px py moved_reach
+    set index [expr {[llength $clusters] - 1}]
+    set cluster [lindex $clusters $index]
+    dict set cluster gx $px
+    dict set cluster gy $py
+    lset clusters $index $cluster
+    place_cluster $index
+    puts [format "spares: %d cells up to %.2f um from a spare of some kind, cluster %s added at (%.2f, %.2f)" \
+      [llength $uncovered] $worst [dict get $cluster name] $px $py]
+    if {[llength $clusters] > 2 * $columns * $grid_rows} {
+      error "spares: more than [llength $clusters] clusters, and cells are still beyond the reach"
+    }
+    set uncovered [uncovered_cells]
+  }
+}
+
 # Then, clock by clock, the cluster that would cover the most registers
 # still without a spare flop of their clock within the reach takes one
 # more flop, until every register has one. A flop not yet placed is

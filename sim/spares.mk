@@ -2,8 +2,8 @@
 
 SPARE_DB_mce_bank ?= build/layout/eco2/mce_bank/final.odb
 SPARE_DB_sculpin_mce ?= build/layout/eco2/sculpin_mce/final.odb
-SPARE_CLUSTERS_mce_bank = 16
-SPARE_CLUSTERS_sculpin_mce = 51
+SPARE_CLUSTERS_mce_bank ?= 16
+SPARE_CLUSTERS_sculpin_mce ?= 51
 SPARE_CHECK_SOURCES = scripts/spare_reach.tcl scripts/check_common.tcl flow/scan_common.tcl
 
 # Reach of the partition's spares, then the top's
