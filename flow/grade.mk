@@ -136,3 +136,14 @@ grade-lef-1.4: $(GRADE_TOP)/lef_pins_1.4.txt
 GRADE_SIGNOFF = grade $(LAYOUT)/mce_bank/final.def $(LAYOUT)/sculpin_mce/final.def \
   $(GRADE_NETLIST_mce_bank) $(GRADE_NETLIST_sculpin_mce) $(GRADE_COPY)/design.json $(GRADE_COPY)/design_bank.json \
   flat-timing handoff
+
+# Pictures of both 2.0 levels with the spare clusters marked
+GRADE_PICTURE_LEFS = $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeram7_64x28 fakeram_256x64,$(KIT)/lef/$(macro).lef) $(GRADE_BANK)/mce_bank.lef
+
+doc/images/%_1ghz.png: scripts/eco_picture.py $(GRADE_LAYOUT)/%/final.def $(GRADE_BANK)/mce_bank.lef
+	@mkdir -p $(@D)
+	$(or $(PYTHON_EXE),python3) scripts/eco_picture.py --def $(GRADE_LAYOUT)/$*/final.def --lef $(GRADE_PICTURE_LEFS) \
+	  --prefix spare_ --image $@
+
+grade: doc/images/mce_bank_1ghz.png doc/images/sculpin_mce_1ghz.png
