@@ -357,7 +357,7 @@ and you will find the test or run that covers each fault in the last column.
        rejects (``make sim-reset-case``); and the hand-off's TAP table
        check on the 1.4 top.
    * - R27
-     - medium
+     - high
      - The means of closing the grade were to be chosen from its first
        placement at 1000 ps. Setup at placement counts estimated wires and
        ideal clocks, so it names other paths, by other amounts, than the
@@ -424,7 +424,7 @@ and you will find the test or run that covers each fault in the last column.
      - The sign-off ``ir`` check of ``mce_bank_1ghz`` and
        ``sculpin_mce_1ghz``, whose design files give ``clk`` at 1.0 ns.
    * - R31
-     - high
+     - medium
      - The constraints gave the clock period and the maximum delays of
        the reset pins and the clock crossings as 1111 ps, and the
        partition's boundary as 800 ps, all as literals. A grade that changed the clock
@@ -442,7 +442,9 @@ and you will find the test or run that covers each fault in the last column.
        constraints (``sdc_comparison.txt`` of ``build/handoff`` and
        ``build/handoff-2.0``). The 1.4 hand-off SDC, LEF and Liberty
        written again after the change and compared byte for byte with
-       the working build's (``runs/speed-grade.rst``).
+       the list in ``runs/handoff-1.4.sha1`` by ``make handoff-1.4`` and
+       ``make signoff-1.4`` (``runs/speed-grade.rst``, 1.x rebuilt byte
+       for byte).
 
 A bench run is one named run of the top-level testbench
 ``tb/sculpin_mce_tb.sv``. R7 to R9 are covered by timing, power grid and

@@ -69,3 +69,9 @@ metal-eco-A,sculpin_mce_eco3,final,13.5,0,10.7,,0,4575.1,34427,the layout's fina
 metal-eco-B,sculpin_mce_eco3,sign-off,38.9,0,10.9,,0,4575.1,34427,BUFx4 drives the shared select (36.6 ps); sign-off with --record SIGNOFF PASS; cells added 0; nets rerouted 23; frozen 15 of 15
 release-1.4,mce_bank_eco2,sign-off,33.1,0,10.6,0,0,1661.1,10018,clean checkout of 1e83dec with --release in one run; SIGNOFF PASS; DEF 23cc1815 as 1.3
 release-1.4,sculpin_mce_eco3,sign-off,38.9,0,10.9,,0,4575.1,34427,clean checkout of 1e83dec with --release in one run; SIGNOFF PASS; DEF 827e16ab; cells added 0; nets rerouted 23; IR drop 1.80% and 1.53%; flat 21.1 and 10.6
+grade-1,mce_bank,final,42.3,0,10.6,,0,1674.2,9984,1000 ps from the 1.4 copy with SLVT available; outline fixed at 1.4's; pins from the placer
+grade-1,sculpin_mce,final,-10.8,-53.1,10.1,,0,4518.6,34348,desc_ready through two hold buffers; scan_out from RVT partition exits across 290 um
+grade-2,sculpin_mce,final,6.8,0,8.6,,0,4516.9,34258,partition scan exits in SLVT; sign-off --only slack +13.7 and +8.3 at the top and +52.4 and +10.6 at the partition
+grade-3,mce_bank,final,16.7,0,10.7,,0,1667.6,10002,the grade's copy; every pin from the routed 1.1 partition
+grade-3,sculpin_mce,final,28.6,0,10.3,,0,4646.5,34547,the grade's copy; every pin from the routed 1.1 top; spare reach 22.41 um beside the descriptor memories
+grade-4,sculpin_mce,final,28.6,0,10.3,,0,4648.1,34563,one spare cluster added (c51); reach 19.58 um for every kind
