@@ -803,8 +803,10 @@ new netlist, so 2.0 has its own chain map (``scan_chains.txt`` in
 Capture runs at speed with ``clk`` at 1000 ps. MBIST takes the same steps
 and the same 2,587 edges of ``clk``, which last 2.59 us at 1 GHz.
 
-Both levels hold the spare clusters of 1.3 on the same grids, and none of
-them is used (``spares.txt`` of each level). The IR drop of 2.0 is
+Both levels hold the spare clusters of 1.3 on the same grids, and the top
+one cluster more (c51), beside the descriptor memories, where the grid left
+cells beyond the 20 um reach. None of them is used (``spares.txt`` of each
+level). The IR drop of 2.0 is
 checked at the workload with ``clk`` at 1 GHz against the same split of
 2.0% for the top and 0.4% for the partition. The figures of the 2.0
 layouts, from its slacks to its drops, power and chain lengths, are
