@@ -75,3 +75,7 @@ grade-2,sculpin_mce,final,6.8,0,8.6,,0,4516.9,34258,partition scan exits in SLVT
 grade-3,mce_bank,final,16.7,0,10.7,,0,1667.6,10002,the grade's copy; every pin from the routed 1.1 partition
 grade-3,sculpin_mce,final,28.6,0,10.3,,0,4646.5,34547,the grade's copy; every pin from the routed 1.1 top; spare reach 22.41 um beside the descriptor memories
 grade-4,sculpin_mce,final,28.6,0,10.3,,0,4648.1,34563,one spare cluster added (c51); reach 19.58 um for every kind
+grade-5,mce_bank_1ghz,sign-off,23.2,0,10.7,,0,1667.6,10002,sign-off with --record SIGNOFF PASS (29); IR drop 0.28% and 0.26%; power 37.2 mW
+grade-5,sculpin_mce_1ghz,sign-off,33.4,0,9.7,,0,4648.1,34563,sign-off with --record SIGNOFF PASS (30); IR drop 1.96% and 1.66%; power 179.3 mW; flat 16.7 and 10.7
+release-2.0,mce_bank_1ghz,sign-off,23.2,0,10.7,,0,1667.6,10002,clean checkout of 7aa3356 with --release in one run; SIGNOFF PASS; DEF 2375c667
+release-2.0,sculpin_mce_1ghz,sign-off,33.4,0,9.7,,0,4648.1,34563,clean checkout of 7aa3356 with --release in one run; SIGNOFF PASS; DEF b4b1db09; 1.1 DEFs efb9f3c3 and 2618f2cb
