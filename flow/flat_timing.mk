@@ -63,6 +63,18 @@ $(foreach level,mce_bank sculpin_mce,$(ROUTED_$(level))/flat_timing.txt):
 	@mv $@.part $@
 	@cat $@
 
+# Fail on any worst setup or hold slack below 0 ps, in any mode and corner,
+# and on a mode or corner whose worst slack is missing or is no number
+flat_verdict = python3 scripts/flat_verdict.py --level $(1) --modes $(LAYOUT_MODES) --corners $(FLAT_CORNERS) \
+  --out $(2) $(3)
+
+$(foreach level,mce_bank sculpin_mce,$(ROUTED_$(level))/flat_verdict.txt): %/flat_verdict.txt: \
+  scripts/flat_verdict.py %/flat_timing.txt
+	@$(call flat_verdict,$(notdir $*),$@.part,$*/flat_timing.txt) > $*/flat_verdict.log 2>&1 \
+	  || { cat $*/flat_verdict.log; exit 1; }
+	@tail -1 $*/flat_verdict.log
+	@mv $@.part $@
+
 # Top port slacks against sign-off's terms. The reference is the top timed
 # with its partition views at one corner from the committed constraints,
 # as the sign-off command times it. The tolerance covers the partitions'
@@ -101,5 +113,24 @@ $(FLAT_CASES)/$(1).log: tests/cases/$(1).sed $(TOP_RESULTS)/flat_vs_signoff.txt
 endef
 $(foreach case,flat_budget flat_unparsed,$(eval $(call flat_case,$(case))))
 
+# Bad worst-slack tables that the verdict must reject: a setup slack of
+# -80 ps in func at SS, and a hold line of mbist at FF left out
+define flat_verdict_case
+$(FLAT_CASES)/$(1).log: tests/cases/$(1).sed $(TOP_RESULTS)/flat_verdict.txt
+	@echo "layout: flat verdict on the bad input $(1), which it must reject"
+	@rm -rf $(FLAT_CASES)/$(1) && mkdir -p $(FLAT_CASES)/$(1)
+	@sed -f tests/cases/$(1).sed $(TOP_RESULTS)/flat_timing.txt > $(FLAT_CASES)/$(1)/flat_timing.txt
+	@if cmp -s $(TOP_RESULTS)/flat_timing.txt $(FLAT_CASES)/$(1)/flat_timing.txt; then \
+	  echo "layout: tests/cases/$(1).sed changed nothing"; exit 1; fi
+	@if $$(call flat_verdict,sculpin_mce,$(FLAT_CASES)/$(1)/flat_verdict.txt,$(FLAT_CASES)/$(1)/flat_timing.txt) \
+	    > $$@.part 2>&1; then cat $$@.part; echo "layout: the flat verdict passed the bad input $(1)"; exit 1; fi
+	@grep -q '^flat: FAIL ' $$@.part || { cat $$@.part; echo "layout: the flat verdict stopped on $(1) without a verdict"; exit 1; }
+	@cat $$@.part
+	@mv $$@.part $$@
+
+endef
+$(foreach case,flat_negative flat_missing,$(eval $(call flat_verdict_case,$(case))))
+
 .PHONY: flat-cases
-flat-cases: $(FLAT_CASES)/flat_budget.log $(FLAT_CASES)/flat_unparsed.log
+flat-cases: $(FLAT_CASES)/flat_budget.log $(FLAT_CASES)/flat_unparsed.log $(FLAT_CASES)/flat_negative.log \
+  $(FLAT_CASES)/flat_missing.log

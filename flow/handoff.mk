@@ -290,7 +290,7 @@ handoff-sessions:
 flat-sessions:
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(FLAT_TABLES_mce_bank) $(FLAT_TABLES_sculpin_mce)
 
-flat-timing: flat-sessions $(BANK_RESULTS)/flat_timing.txt $(TOP_RESULTS)/flat_timing.txt $(TOP_RESULTS)/flat_vs_signoff.txt
+flat-timing: flat-sessions $(BANK_RESULTS)/flat_verdict.txt $(TOP_RESULTS)/flat_verdict.txt $(TOP_RESULTS)/flat_vs_signoff.txt
 handoff: handoff-sessions $(HANDOFF_mce_bank) $(HANDOFF_sculpin_mce) $(HANDOFF_REPORTS)
 	@cat $(HANDOFF)/checks.txt
 	@failed=$$(grep -c '^FAIL' $(HANDOFF)/checks.txt || true); \

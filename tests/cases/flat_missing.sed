@@ -1,0 +1,1 @@
+/^flat: mbist   FF hold  worst /d
