@@ -267,6 +267,10 @@ following, and the engine counts a violation of the first two in
 * The cells of one port arrive in order, each packet from cell 0 up to a cell
   with ``lane_last`` set, and a port is on at most one lane in a cycle.
 
+``ERRORS`` counts each dropped lane cell, each slot declined for a lane cell
+and each enqueue update with a count of 0 once, and counts at most seven
+from one cycle at the pins.
+
 Each lane cell releases one reference of its pointer, unless the cell is
 copied (see Copies). The release of a cell whose count reaches zero returns
 the pointer on ``ret_*`` of its bank.
@@ -284,6 +288,8 @@ dropped, and the original is served as always.
 An admitted copy takes one token from its bucket and the next 12-bit copy
 number (0 after reset, wrapping at 4096, in lane order within a cycle). Its
 cells are the packet's cells with index below the session's truncation limit.
+A copy keeps the destination and limit that its first cell read, even when
+its session is written while the copy is open.
 A cell of the copy is copied when its bank has copy credit; the first cell of
 a later packet of the port, or a cell that finds no credit, ends the copy.
 
@@ -316,7 +322,8 @@ room or credit was missing too.
 
 Copy credit. Each bank can hold 128 copy cells. A copied cell takes a credit
 of its bank when it is decided, and gives it back when its copy read leaves
-on ``copy_*``.
+on ``copy_*``. A credit given back by a copy read at the pins in cycle r can
+be taken by a lane cell at the pins in cycle r-1 or later.
 
 Reference counts. A copied cell's release and its copy reference cancel, so
 its count is unchanged when it is dequeued. The count is decremented when the
@@ -342,12 +349,15 @@ Pointer returns
 ---------------
 
 A freed pointer leaves on ``ret_*[n]`` of its bank, at most one a cycle per
-bank. Without contention (no other request to the same sub-bank within the
-previous 3 cycles, and the bank's return queue empty), a lane cell at the
-pins in cycle t whose count reaches zero is returned in cycle t+7. A copy
-read whose decrement frees its cell returns it in cycle t+7 after the slot
-offer that it answered. Under contention returns can come later; none is lost
-and none is returned twice.
+bank. Without contention, a lane cell at the pins in cycle t whose count
+reaches zero is returned in cycle t+7. There is no contention when no other
+request to the same sub-bank was at the pins in the previous 3 cycles and,
+when the cell reaches its bank, no earlier request of the bank is still
+waiting, no enqueue update waits in that sub-bank, and no other pointer of
+the bank is freed in the same cycle or waits to be returned. A copy read
+whose decrement frees its cell is returned in cycle t+7 after the slot offer
+in cycle t that it answered, under the same condition. Under contention
+returns can come later. None is lost and none is returned twice.
 
 Enqueue updates
 ---------------
@@ -363,9 +373,10 @@ Flow control
 
 ``lane_hold`` and ``enq_hold`` are registered outputs. When ``lane_hold`` is
 high at the pins in cycle t, the traffic manager sends no valid lane from
-cycle t+2 until the cycle after it falls; ``enq_hold`` does the same for
-``enq_valid``. Slot offers are not held. The engine must accept every cell
-and update sent within those two cycles.
+cycle t+2 on, and may send again in the first cycle in which ``lane_hold`` is
+low at the pins. ``enq_hold`` does the same for ``enq_valid``. The engine
+must accept every cell and update sent in cycles t and t+1. Slot offers are
+not held.
 
 ``lane_hold`` is high while:
 
@@ -380,8 +391,7 @@ two or more waiting enqueue updates, and once MBIST has been requested.
 
 Both rise within two cycles of ``rst_n`` falling at the pin, and stay high
 until the clear ends. The clear takes 128 cycles after the internal reset
-ends. A lane cell or enqueue update in the first cycle after a hold falls is
-served.
+ends.
 
 Descriptors
 -----------
@@ -408,9 +418,10 @@ when ``desc_valid`` is non-zero; descriptor 1 is in ``desc_data[63:32]``.
      - truncated
 
 A beat moves when ``desc_ready`` and ``desc_valid`` are high at the pins in
-the same cycle. ``desc_ready`` is not registered at the pin: it loads the
-descriptor output register directly, so the next beat (or a
-``desc_valid`` of 0) is at the pins in the next cycle. The store holds at
+the same cycle. A beat that is not taken stays at the pins unchanged, unless
+MBIST or a core reset discards it. ``desc_ready`` is not registered at the
+pin: it loads the descriptor output register directly, so the next beat (or
+a ``desc_valid`` of 0) is at the pins in the next cycle. The store holds at
 least 512 descriptors. While it is full, new copies are dropped for lack of
 room, and the egress rewrite may leave ``desc_ready`` low for any time.
 
@@ -439,7 +450,7 @@ with ``reg_err``. Fields not listed read as 0 and ignore writes.
    * - 0x0001
      - ``STATUS``
      - RO
-     - [0] ready (clear done), [1] MBIST requested, [2] MBIST done, [3] any MBIST fail
+     - [0] ready (clear done), [1] MBIST requested (from when the core takes the request until the next core reset), [2] MBIST done, [3] any MBIST fail
    * - 0x0002
      - ``REFILL_INTERVAL``
      - RW
@@ -493,14 +504,19 @@ read returns copy 0).
 
 Drops. A copy is requested by the first cell of a mirrored packet whose
 session is enabled with a nonzero limit. Admission takes it only with a
-token from its bucket, room and copy credit for its bank. Room is a staging
-entry at admission. The lanes of one cycle are judged in order, and a lane
-needs the room that is left after the earlier lanes' admissions of that
-cycle. Room runs out when the store is full, and also when more copies end
-in a cycle than the store writes (two a cycle), for example with four
-single-cell copies every cycle while ``desc_ready`` stays high. Credit runs
-out when all 128 copy cells of a bank wait for idle read slots. A dropped
-copy is counted once, by the first cause in this order:
+token from its bucket, room and copy credit for its bank. Room is one of 8
+staging entries, taken at admission. A copy holds its entry until its
+descriptor is written into the store, which writes the oldest one or two
+staged descriptors in each cycle in which it holds fewer than 512 words.
+When that write comes at the earliest, the entry serves a lane cell at the
+pins three cycles after the lane cell that ended the copy. The lanes of one
+cycle are judged in order, and a lane needs the room that is left after the
+earlier lanes' admissions of that cycle. Room runs out when the store is
+full, and also when more copies end in a cycle than the store writes (two a
+cycle), for example with four single-cell copies every cycle while
+``desc_ready`` stays high. Credit runs out when all 128 copy cells of a bank
+wait for idle read slots. A dropped copy is counted once, by the first cause
+in this order:
 
 #. no token: ``DROPS_TOKEN``
 #. a token but no room, whether or not credit was missing too: ``DROPS_ROOM``
@@ -537,8 +553,9 @@ Accesses and resets:
   ``reg_ack``; a write that had reached the core may have taken effect. The
   core runs on.
 * A core reset alone discards every count, pending release, copy,
-  descriptor, bucket level and core register. The buffer manager rebuilds its
-  free list with it. The register port and TAP run on.
+  descriptor, bucket level and core register, and the buffer manager rebuilds
+  its free list with it. The session tables keep their contents. The register
+  port and TAP run on.
 * A TAP reset alone (``trst_n`` low, or five TCK cycles with TMS high)
   returns the TAP to Test-Logic-Reset and clears its MBIST request; it does
   not stop an MBIST run already started in the core.
@@ -675,7 +692,7 @@ Meeting on one resource
    * - register access during reset, clear or MBIST
      - ``reg_err`` as listed above
    * - ``desc_ready`` and a staging write in one cycle
-     - both happen; a descriptor that ends a copy in cycle t can leave no
-       earlier than cycle t+6
+     - both happen, and the descriptor of a copy whose ending lane cell is at
+       the pins in cycle t leaves no earlier than cycle t+7
    * - copies of one session on two lanes in one cycle
      - the lower lane is decided first and takes the first token
