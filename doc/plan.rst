@@ -181,7 +181,8 @@ Every signal between partition and top is registered on both sides.
      - out of reset and cleared
    * - ``idle``
      - out
-     - no request, enqueue, copy cell or return pending
+     - the clear is done, and no request, enqueue, copy queue read, copy read
+       or return is pending (cells waiting in the copy queue do not count)
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[2:0]``, ``cfg_wdata[31:0]``
      - in
      - one-cycle configuration access
@@ -194,6 +195,15 @@ Every signal between partition and top is registered on both sides.
    * - ``mbist_done``, ``mbist_fail[4:0]``
      - out
      - result, sub-banks 0 to 3 then the copy queue
+
+At the partition pins, a request in cycle p that frees its pointer returns
+it in p+3 without contention (see :doc:`interface`, Pointer returns), and a
+slot in cycle q is answered in q+2 by a cell requested in cycle q-6 or
+earlier. The slot is declined when the partition's ``lane_hold`` is high in
+q+1. After ``lane_hold`` or ``enq_hold`` rises in cycle h, requests can
+still arrive through h+6 and enqueue updates through h+4. ``cfg_addr`` k
+selects counter k of ``BANK[n]`` (a read returns it and a write clears it),
+and 6 and 7 read as 0.
 
 Release path
 ------------
