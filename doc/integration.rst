@@ -575,7 +575,8 @@ in the RTL (``mce_mbist`` and ``mce_march``):
      - ``clk`` edges
    * - request through its synchronizer into ``clk``
      - 2
-   * - holds raised
+   * - internal hold raised (the hold pins follow one edge later, after the
+       fourth edge)
      - 1
    * - drain wait
      - 16
