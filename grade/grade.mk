@@ -1,7 +1,8 @@
 # Patched copy of release 2.0, the 1.0 GHz grade
 
 GRADE_COPY = build/grade
-GRADE_PATCHES = $(ID_PATCHES) grade/rtl.patch grade/tb.patch grade/refill.patch grade/reset.patch
+GRADE_PATCHES = $(ID_PATCHES) grade/rtl.patch grade/tb.patch grade/refill.patch grade/reset.patch \
+  grade/tb_repairs.patch
 GRADE_PERIOD_NS = 1.0
 
 # Copy the RTL and bench, then apply the 1.2, 1.4 and grade patches in order
