@@ -1,7 +1,7 @@
 # Patched copy of release 2.0, the 1.0 GHz grade
 
 GRADE_COPY = build/grade
-GRADE_PATCHES = $(ID_PATCHES) grade/rtl.patch grade/tb.patch
+GRADE_PATCHES = $(ID_PATCHES) grade/rtl.patch grade/tb.patch grade/enqueue.patch
 GRADE_PERIOD_NS = 1.0
 
 # Copy the RTL and bench, then apply the 1.2, 1.4 and grade patches in order
