@@ -18,11 +18,13 @@ def clock_period(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage="design.py [--period PORT=NS] DESIGN.json COPY_DIR")
+    parser = argparse.ArgumentParser(usage="design.py [--period PORT=NS] [--extend RUN PLUSARGS] DESIGN.json COPY_DIR")
     parser.add_argument("design")
     parser.add_argument("copy")
     parser.add_argument("--period", type=clock_period, action="append", default=[],
                         help="period and target of one clock, in ns (clk=1.0)")
+    parser.add_argument("--extend", nargs=2, action="append", default=[], metavar=("RUN", "PLUSARGS"),
+                        help="add PLUSARGS to every bench run that begins with RUN (+test=random)")
     options = parser.parse_args()
     copy = options.copy.rstrip("/")
     with open(options.design) as handle:
@@ -48,6 +50,15 @@ def main():
             sys.exit(f"design.py: {options.design} has no clock {port}")
         clocks[port]["period_ns"] = period
         clocks[port]["target_ns"] = period
+
+    # Add plusargs to the bench runs that the copy's bench extends
+    runs = design["bench"]["plusargs"]
+    for run, extra in options.extend:
+        chosen = [i for i, args in enumerate(runs) if args == run or args.startswith(run + " ")]
+        if not chosen:
+            sys.exit(f"design.py: {options.design} has no bench run {run}")
+        for i in chosen:
+            runs[i] = f"{runs[i]} {extra}"
 
     json.dump(design, sys.stdout, indent=2)
     print()

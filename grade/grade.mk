@@ -1,8 +1,12 @@
 # Patched copy of release 2.0, the 1.0 GHz grade
 
 GRADE_COPY = build/grade
-GRADE_PATCHES = $(ID_PATCHES) grade/rtl.patch grade/tb.patch grade/enqueue.patch
+GRADE_PATCHES = $(ID_PATCHES) grade/rtl.patch grade/tb.patch grade/enqueue.patch grade/tb_unstriped.patch
 GRADE_PERIOD_NS = 1.0
+
+# The sign-off bench takes twelve runs at most, and the grade's list already has twelve, so the two
+# seeded random runs also carry the unstriped throughput window
+GRADE_RUN_EXTEND = --extend '+test=random' '+unstriped'
 
 # Copy the RTL and bench, then apply the 1.2, 1.4 and grade patches in order
 $(GRADE_COPY)/src/applied: $(GRADE_PATCHES) $(ECO_SOURCES)
@@ -16,11 +20,11 @@ $(GRADE_COPY)/src/applied: $(GRADE_PATCHES) $(ECO_SOURCES)
 	@touch $@
 
 $(GRADE_COPY)/design.json: eco/design.py design.json $(GRADE_COPY)/src/applied
-	python3 eco/design.py --period clk=$(GRADE_PERIOD_NS) design.json $(GRADE_COPY)/src > $@.part
+	python3 eco/design.py --period clk=$(GRADE_PERIOD_NS) $(GRADE_RUN_EXTEND) design.json $(GRADE_COPY)/src > $@.part
 	@mv $@.part $@
 
 $(GRADE_COPY)/design_bank.json: eco/design.py designs/mce_bank.json $(GRADE_COPY)/src/applied
-	python3 eco/design.py --period clk=$(GRADE_PERIOD_NS) designs/mce_bank.json $(GRADE_COPY)/src > $@.part
+	python3 eco/design.py --period clk=$(GRADE_PERIOD_NS) $(GRADE_RUN_EXTEND) designs/mce_bank.json $(GRADE_COPY)/src > $@.part
 	@mv $@.part $@
 
 .PHONY: grade-copy
