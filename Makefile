@@ -17,6 +17,7 @@ LEVELS = mce_bank sculpin_mce
 
 include eco/eco.mk
 include grade/grade.mk
+include grade/enqueue.mk
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
@@ -97,7 +98,7 @@ CASES = checks-cases handoff-cases sim-skid-case sim-reset-case floorplan-cases 
 ifeq ($(GRADE),1.4)
 cases: $(CASES) metal-cases
 else
-cases: $(CASES) grade-cycle-cases
+cases: $(CASES) grade-cycle-cases enqueue-case
 endif
 
 # Reference-count models, outside CI
