@@ -119,3 +119,43 @@ $(ENQUEUE_RUNS)/summary.txt: $(GRADE_COPY)/design.json $(ENQUEUE_MONITOR)
 
 .PHONY: enqueue-runs
 enqueue-runs: $(ENQUEUE_RUNS)/summary.txt
+
+# Proof of the enqueue queue bound on the grade's sub-bank alone, with its register file and clock
+# gates cut free. The sub-bank without its read stop must fail the bound within the bounded check.
+ENQUEUE_PROOF_FILES = grade/enqueue_queue.sby grade/enqueue_queue.vh \
+  $(GRADE_COPY)/src/rtl/common/mce_clock_gate.v $(GRADE_COPY)/src/rtl/common/mce_sram_regfile.v
+ENQUEUE_BOUND_CHECK = assert (enq_count <= 4'd8);
+
+# Copy the sub-bank with the checks read before its end
+define enqueue_proof_copy
+@command -v sby > /dev/null || { echo "enqueue: sby is not installed"; exit 1; }
+@rm -rf $(@D) && mkdir -p $(@D)
+sed '/^endmodule/i `include "enqueue_queue.vh"' $(1) > $(@D)/bank_subbank.v
+@test "$$(grep -c '^`include "enqueue_queue.vh"$$' $(@D)/bank_subbank.v)" -eq 1 \
+  || { echo "enqueue: $(1) does not end its module exactly once"; exit 1; }
+@cp $(ENQUEUE_PROOF_FILES) $(@D)/
+endef
+
+$(ENQUEUE_BUILD)/proof/passed: $(ENQUEUE_PROOF_FILES) $(GRADE_COPY)/src/applied
+	@echo "enqueue: proof and cover of the enqueue queue on the grade's sub-bank"
+	$(call enqueue_proof_copy,$(ENQUEUE_SUBBANK))
+	cd $(@D) && sby -f enqueue_queue.sby prove cover > sby.log 2>&1 || { tail -n 20 sby.log; echo "enqueue: the proof failed"; exit 1; }
+	@grep -E 'summary: (successful proof|  reached cover)|DONE' $(@D)/sby.log
+	@grep -q 'enqueue_queue_prove\] DONE (PASS' $(@D)/sby.log && grep -q 'enqueue_queue_cover\] DONE (PASS' $(@D)/sby.log \
+	  || { echo "enqueue: the proof or the cover did not pass"; exit 1; }
+	@touch $@
+
+$(ENQUEUE_BUILD)/proof_overflow/failed: $(ENQUEUE_BUILD)/overflow/bank_subbank.v $(ENQUEUE_PROOF_FILES) $(ENQUEUE_BUILD)/proof/passed
+	@echo "enqueue: bounded check of the sub-bank without its read stop, which must fail"
+	$(call enqueue_proof_copy,$<)
+	@line=$$(grep -nF "$(ENQUEUE_BOUND_CHECK)" $(@D)/enqueue_queue.vh | cut -d: -f1); \
+	test -n "$$line" || { echo "enqueue: enqueue_queue.vh holds no $(ENQUEUE_BOUND_CHECK)"; exit 1; }; \
+	if (cd $(@D) && sby -f enqueue_queue.sby bmc > sby.log 2>&1); then \
+	  tail -n 5 $(@D)/sby.log; echo "enqueue: the bounded check passed the sub-bank without its read stop"; exit 1; fi; \
+	grep -q "Assert failed in bank_subbank: enqueue_queue.vh:$$line\." $(@D)/sby.log \
+	  || { grep 'Assert failed' $(@D)/sby.log | head -n 5; echo "enqueue: the bound at enqueue_queue.vh:$$line did not fail"; exit 1; }; \
+	grep -m 1 "Assert failed in bank_subbank: enqueue_queue.vh:$$line\." $(@D)/sby.log
+	@touch $@
+
+.PHONY: enqueue-proof
+enqueue-proof: $(ENQUEUE_BUILD)/proof/passed $(ENQUEUE_BUILD)/proof_overflow/failed
