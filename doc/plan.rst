@@ -255,11 +255,19 @@ word).
 Enqueue updates do not read. They wait in the sub-bank's enqueue queue (8
 entries) and are written in cycles without a write-back. A request whose
 counter matches a waiting enqueue is not read until that enqueue is written.
-While the enqueue queue holds two or more updates, the sub-bank reads
-nothing, so the queue drains one a cycle, and the bank raises ``enq_hold``.
-An enqueue arrives at most once a cycle per bank, so the queue never holds
-more than four; eight leaves room for every update still in flight when the
-hold rises (six).
+While the enqueue queue holds seven or more updates, the sub-bank reads
+nothing and the bank raises ``enq_hold``. A read stopped in one cycle
+leaves the next cycle's write to the queue, so from then on the queue
+drains one a cycle. At most one update a cycle arrives, however many the
+hold loop still lets through, so the queue never holds more than eight and
+always writes one in a cycle in which it holds eight. The hold rises
+together with the read stop, so a stream of updates to one sub-bank is
+stopped at the traffic manager before it can starve that sub-bank's reads.
+The mark is high because the hold stops every enqueue of the block. On
+pointers drawn at random from every cell of each bank, a mark of two held
+enqueues in a quarter of all cycles and carried 3.45 lane cells a cycle
+instead of four. You can prove the bound on the sub-bank alone with
+``make enqueue-proof``.
 
 No write-back waits, so a zero written for a freed pointer is in the array
 before the pointer leaves the partition, and a later enqueue of the same
