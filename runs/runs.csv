@@ -79,3 +79,4 @@ grade-5,mce_bank_1ghz,sign-off,23.2,0,10.7,,0,1667.6,10002,sign-off with --recor
 grade-5,sculpin_mce_1ghz,sign-off,33.4,0,9.7,,0,4648.1,34563,sign-off with --record SIGNOFF PASS (30); IR drop 1.96% and 1.66%; power 179.3 mW; flat 16.7 and 10.7
 release-2.0,mce_bank_1ghz,sign-off,23.2,0,10.7,,0,1667.6,10002,clean checkout of 7aa3356 with --release in one run; SIGNOFF PASS; DEF 2375c667
 release-2.0,sculpin_mce_1ghz,sign-off,33.4,0,9.7,,0,4648.1,34563,clean checkout of 7aa3356 with --release in one run; SIGNOFF PASS; DEF b4b1db09; 1.1 DEFs efb9f3c3 and 2618f2cb
+enqueue-mark,mce_bank,synthesis,0,,,,,2713.9,8633,layout estimate at 1000 ps; the grade's copy with the enqueue mark at seven; 8568 cells and 2710.0 um2 at two
