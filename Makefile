@@ -18,6 +18,7 @@ LEVELS = mce_bank sculpin_mce
 include eco/eco.mk
 include grade/grade.mk
 include grade/repairs.mk
+include grade/enqueue.mk
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
@@ -98,7 +99,7 @@ CASES = checks-cases handoff-cases sim-skid-case sim-reset-case floorplan-cases 
 ifeq ($(GRADE),1.4)
 cases: $(CASES) metal-cases
 else
-cases: $(CASES) grade-cycle-cases repair-cases
+cases: $(CASES) grade-cycle-cases repair-cases enqueue-case
 endif
 
 # Reference-count models, outside CI
