@@ -10,7 +10,9 @@ the RTL did not match, and R17 comes from the review of the smaller outline
 of release 1.1. R18 to R21 come from the review of the functional ECO of
 release 1.2, R22 to R25 from the review of the spare cells of release
 1.3, and R26 from the review of the metal-only change of release 1.4.
-R27 to R31 come from the review of release 2.0, the 1.0 GHz grade. The
+R27 to R31 come from the review of release 2.0, the 1.0 GHz grade, and R32
+to R35 are faults of the signed-off 2.0 design, each shown by a bench run or
+a bad input before it was mended. The
 specification in :doc:`plan` and :doc:`interface` carries every fix below,
 and you will find the test or run that covers each fault in the last column.
 
@@ -155,7 +157,7 @@ and you will find the test or run that covers each fault in the last column.
        count.
      - Each sub-bank has an 8-entry enqueue queue. A request whose counter
        matches a waiting update is not read until the update is written, and
-       two or more waiting updates stop reads and raise ``enq_hold``.
+       seven or more waiting updates stop reads and raise ``enq_hold``.
      - Bench run subbank, with enqueues and releases sustained on one
        sub-bank. Sub-bank model in ``make model``.
    * - R13
@@ -445,6 +447,61 @@ and you will find the test or run that covers each fault in the last column.
        the list in ``runs/handoff-1.4.sha1`` by ``make handoff-1.4`` and
        ``make signoff-1.4`` (``runs/speed-grade.rst``, 1.x rebuilt byte
        for byte).
+
+   * - R32
+     - medium
+     - ``REFILL_INTERVAL`` = 20 ticks every 20 cycles. A write of 100 over
+       the running count leaves it running, so a tick comes 20 cycles
+       later instead of 100, since the count reloaded only when the new
+       interval was no longer than what was left of it.
+     - The register port gives the buckets a pulse in the core cycle after
+       each write of ``REFILL_INTERVAL``, and the pulse reloads the count,
+       also for a write of the same value.
+     - Bench run refill_restart, also at the end of run buckets, checks
+       every descriptor's cycle. ``make repair-cases`` runs it on a copy
+       without the mend, which must fail.
+   * - R33
+     - high
+     - ``rst_n`` low across exactly two rising edges in mid-traffic. The
+       partitions enter reset two edges after the top, and the copy read
+       and return pin registers, reset by the top's reset alone, take the
+       partitions' last outputs after E3. A pointer is returned after the
+       buffer manager has rebuilt its free list, and each bank's copy
+       credit counts that copy read on top of 128, so a bank can be given
+       129 copy cells.
+     - Every top register that takes a partition output (copy and return
+       pins, bank status, bank answers) stays in reset until the partitions
+       are in reset, by the AND of the top's reset, its register to the
+       partitions and a copy of the partitions' own reset register. The
+       third term covers an internal reset of one cycle, as in capture
+       mode.
+     - Bench run reset_edges, also inside run resets: two and three edges
+       in func, two and one in capture, with no traffic output from E3 and
+       128 copy cells a bank. ``make repair-cases`` runs it without the
+       mend, which must fail.
+   * - R34
+     - high
+     - Four lane cells a cycle on pointers drawn at random from every cell
+       of each bank, with no mirroring. Two waiting updates in any of the
+       16 sub-banks raise ``enq_hold`` for the block, which then holds
+       enqueues in a quarter of all cycles and carries 3.45 cells a cycle.
+     - One mark of seven of the eight entries stops the sub-bank's reads
+       and raises ``enq_hold``. Stopped reads leave the write port to the
+       queue, and one update a cycle arrives at most, so the queue never
+       holds more than eight.
+     - The unstriped window of the seeded random runs (20,000 cycles at
+       four cells a cycle, 4.000 required). ``make enqueue-case`` runs it
+       without the mend, and run subbank without the read stop under the
+       occupancy monitor, and both must fail. ``make enqueue-proof``
+       proves the bound on the sub-bank.
+   * - R35
+     - medium
+     - A flat worst slack of -80 ps setup in every mode passes every
+       project script, since flat timing printed its worst slacks without
+       judging them.
+     - ``make flat-timing`` fails when a worst setup or hold slack of
+       either level is below 0 ps, or missing, in any mode at SS or FF.
+     - Bad inputs flat_negative and flat_missing in ``make cases``.
 
 A bench run is one named run of the top-level testbench
 ``tb/sculpin_mce_tb.sv``. R7 to R9 are covered by timing, power grid and

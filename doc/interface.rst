@@ -387,7 +387,7 @@ not held.
 * MBIST has been requested (until the next core reset).
 
 ``enq_hold`` is high in reset, through the clear, while any sub-bank holds
-two or more waiting enqueue updates, and once MBIST has been requested.
+seven or more waiting enqueue updates, and once MBIST has been requested.
 
 Both rise within two cycles of ``rst_n`` falling at the pin, and stay high
 until the clear ends. The clear takes 128 cycles after the internal reset

@@ -273,11 +273,10 @@ hold loop still lets through, so the queue never holds more than eight and
 always writes one in a cycle in which it holds eight. The hold rises
 together with the read stop, so a stream of updates to one sub-bank is
 stopped at the traffic manager before it can starve that sub-bank's reads.
-The mark is high because the hold stops every enqueue of the block. On
-pointers drawn at random from every cell of each bank, a mark of two held
-enqueues in a quarter of all cycles and carried 3.45 lane cells a cycle
-instead of four. You can prove the bound on the sub-bank alone with
-``make enqueue-proof``.
+The mark is high because the hold stops every enqueue of the block, and on
+pointers drawn at random from every cell of each bank a low mark holds
+enqueues often enough to cost throughput. You can prove the bound on the
+sub-bank alone with ``make enqueue-proof``.
 
 No write-back waits, so a zero written for a freed pointer is in the array
 before the pointer leaves the partition, and a later enqueue of the same
