@@ -319,6 +319,12 @@ Core reset, ``rst_n``:
      - ``lane_hold`` and ``enq_hold`` are low, and a lane cell or enqueue
        update in the next cycle is served
 
+In shift and capture each figure of the ``rst_n`` and ``reg_rst_n`` tables
+comes two edges sooner, since ``test_mode`` passes both pins around their
+synchronizers, and the holds rise as ``rst_n`` falls. A core reset in test
+mode must also be low across at least two rising edges of ``clk``, and the
+traffic outputs are then low from the first edge.
+
 ``copy_ptr``, ``copy_num``, ``copy_cell``, ``ret_ptr`` and ``desc_data`` are
 not reset, so read them only with their valid bits. A copy read, return or
 descriptor that was already in a pin register can still appear until E3. The

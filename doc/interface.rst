@@ -531,7 +531,9 @@ identity).
 
 Refill. Every ``REFILL_INTERVAL`` cycles each bucket gets its rate, up to its
 burst. The first tick comes ``REFILL_INTERVAL`` cycles after the register is
-written, and a write restarts the count. A refill and up to four debits of
+written, and every write restarts the count, also a write of the value it
+holds. A tick due in the cycle in which the write takes effect may or may
+not be given. A refill and up to four debits of
 one bucket in one cycle all apply: the new level is min(burst, level -
 debits + rate), where the debits were granted from the level before the
 tick. A ``BUCKET`` write in the same cycle as grants from that bucket wins:
