@@ -1,11 +1,14 @@
 # Patched copy of release 2.0, the 1.0 GHz grade
 
 GRADE_COPY = build/grade
-GRADE_PATCHES = $(ID_PATCHES) grade/rtl.patch grade/tb.patch
 GRADE_PERIOD_NS = 1.0
+GRADE_SOURCES = $(shell find rtl tb -type f | sort)
 
-# Copy the RTL and bench, then apply the 1.2, 1.4 and grade patches in order
-$(GRADE_COPY)/src/applied: $(GRADE_PATCHES) $(ECO_SOURCES)
+# The changes of 1.2 and 1.4, then those of the grade, in the order applied
+GRADE_PATCHES = eco/rtl.patch eco/tb.patch eco/id/rtl.patch eco/id/tb.patch grade/rtl.patch grade/tb.patch
+
+# Copy the RTL and bench, then apply the patches
+$(GRADE_COPY)/src/applied: $(GRADE_PATCHES) $(GRADE_SOURCES)
 	@echo "grade: patching a copy of rtl/ and tb/ for the 1.0 GHz grade"
 	@rm -rf $(GRADE_COPY)/src && mkdir -p $(GRADE_COPY)/src
 	@cp -r rtl tb $(GRADE_COPY)/src/
