@@ -15,21 +15,17 @@ TOP_RTL := $(filter-out $(BANK_RTL),$(ALL_RTL))
 
 LEVELS = mce_bank sculpin_mce
 
-include eco/eco.mk
 include grade/grade.mk
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
-include flow/grade_gap.mk
 include sim/sim.mk
-include sim/spares.mk
-include flow/grade_compare.mk
 
 # Inputs of the early sign-off run: a placed layout where the flow gives one
 EARLY_INPUT_mce_bank ?= build/synth/mce_bank/netlist.v
 EARLY_INPUT_sculpin_mce ?= build/synth/sculpin_mce/netlist.v
 
-.PHONY: all synth equiv early early-grade signoff signoff-1.4 handoff-1.4 signoff-1.3 signoff-1.2 ci clean model cases
+.PHONY: all synth equiv early early-grade signoff ci clean model cases
 
 all: synth equiv $(LAYOUT_ALL)
 
@@ -50,55 +46,19 @@ EARLY_INPUT_mce_bank_1ghz = $(GRADE_BANK)/6_place.def
 EARLY_INPUT_sculpin_mce_1ghz = $(GRADE_NETLIST_sculpin_mce)
 early-grade: build/signoff-mce_bank_1ghz.early.log build/signoff-sculpin_mce_1ghz.early.log
 
-# Full sign-off of the grade that GRADE names, partition first: release 2.0,
-# or release 1.4 with GRADE=1.4. SIGNOFF_FLAGS=--release gives the release run.
+# Full sign-off of release 2.0, partition first. SIGNOFF_FLAGS=--release
+# gives the release run.
 SIGNOFF_FLAGS ?=
-ifeq ($(GRADE),1.4)
-signoff: signoff-1.4
-
-signoff-1.4: $(LAYOUT_SIGNOFF) $(LAYOUT)/sculpin_mce/ir_estimate.log
-	python3 scripts/power_sources.py check $(LAYOUT)/sculpin_mce/power_sources.toml signoff/sculpin_mce.common.toml
-	python3 scripts/eco_frozen.py check $(ECO_RESULTS)/patch.json signoff/sculpin_mce_eco1.toml
-	$(MAKE) sim-netlist sim-skid checks flat-timing cases spares-rederive metal-rederive metal-eco-timing
-	$(MAKE) sim-reset SIM_BUILD=build/sim-1.3 TOP_SOURCE=$(ECO_COPY)/src SIM_NETLIST_sculpin_mce=$(SPARE_TOP)/final.v
-	cd $(HANDOFF) && sha1sum -c $(CURDIR)/runs/handoff-1.4.sha1
-	signoff run signoff/mce_bank_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank_eco2.log
-	signoff run signoff/sculpin_mce_eco3.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_eco3.log
-
-# 1.4's hand-off SDC, LEF and Liberty must equal those of the 1.4 release
-handoff-1.4: handoff
-	cd $(HANDOFF) && sha1sum -c $(CURDIR)/runs/handoff-1.4.sha1
-else
 signoff: $(GRADE_SIGNOFF)
 	python3 scripts/power_sources.py check $(GRADE_TOP)/power_sources.toml signoff/sculpin_mce.common.toml
 	$(MAKE) sim-netlist sim-skid checks flat-timing cases
 	signoff run signoff/mce_bank_1ghz.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank_1ghz.log
 	signoff run signoff/sculpin_mce_1ghz.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_1ghz.log
 
-# Release 1.4 in a make of its own, whose hand-off, simulations and checks
-# read the 1.4 levels
-signoff-1.4 handoff-1.4:
-	$(MAKE) GRADE=1.4 $@
-endif
-
-# Sign-off of the two 1.3 configurations on their own databases
-signoff-1.3: $(filter-out flat-timing handoff,$(LAYOUT_SIGNOFF_1_3))
-	signoff run signoff/mce_bank_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank_eco2.log
-	signoff run signoff/sculpin_mce_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_eco2.log
-
-# Sign-off of the 1.1 and 1.2 configurations on their own databases
-signoff-1.2: $(filter-out flat-timing handoff,$(LAYOUT_SIGNOFF_1_2))
-	signoff run signoff/mce_bank.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-mce_bank.log
-	signoff run signoff/sculpin_mce.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce.log
-	signoff run signoff/sculpin_mce_eco1.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-sculpin_mce_eco1.log
-
 # Bad inputs that the project's own checks must reject
-CASES = checks-cases handoff-cases sim-skid-case sim-reset-case floorplan-cases flat-cases spare-cases
-ifeq ($(GRADE),1.4)
-cases: $(CASES) metal-cases
-else
-cases: $(CASES) grade-cycle-cases
-endif
+CASES = checks-cases handoff-cases sim-skid-case sim-reset-case floorplan-cases flat-cases spare-cases \
+  grade-cycle-cases
+cases: $(CASES)
 
 # Reference-count models, outside CI
 model:
@@ -108,9 +68,6 @@ model:
 ci: tools-present
 	@echo "ci: design, bench, coverage and mutants"
 	signoff run signoff/sculpin_mce.toml --only lock,design,bench,coverage,mutants --out build/signoff-sculpin_mce.ci
-	@echo "ci: design and bench of the release 1.4 copy"
-	$(MAKE) id-copy
-	signoff run signoff/sculpin_mce_eco3.toml --only lock,design,bench --out build/signoff-sculpin_mce_eco3.ci
 	@echo "ci: design and bench of the release 2.0 copy"
 	$(MAKE) grade-copy
 	signoff run signoff/sculpin_mce_1ghz.toml --only lock,design,bench --out build/signoff-sculpin_mce_1ghz.ci

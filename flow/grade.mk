@@ -88,49 +88,130 @@ $(GRADE_TOP)/ir_estimate.log: $(GRADE_TOP)/2_grid.odb flow/ir_estimate.tcl $(LAY
 .PHONY: grade grade-place
 grade-place: $(GRADE_BANK)/6_place.odb $(GRADE_TOP)/6_place.odb
 grade: grade-mce_bank grade-sculpin_mce $(GRADE_TOP)/ir_estimate.log
+LAYOUT_ALL += grade
 
 # Hand-off, flat timing, netlist simulations and target checks read the
-# grade that GRADE names, 2.0 unless it says 1.4. Each grade keeps its own
-# folders, so that both stand side by side in one build.
-GRADE ?= 2.0
-ifeq ($(GRADE),2.0)
+# 2.0 levels. Release 1.4 and its GRADE=1.4 runs build at commit 36be9a6.
+ifneq ($(filter-out 2.0,$(GRADE)),)
+$(error GRADE=$(GRADE) is not built here, only 2.0; release 1.4 builds at commit 36be9a6)
+endif
 TOP_RESULTS = $(GRADE_TOP)
 TOP_SOURCE = $(GRADE_COPY)/src
 TOP_CONFIG = signoff/sculpin_mce_1ghz.toml
 BANK_RESULTS = $(GRADE_BANK)
 BANK_CONFIG = signoff/mce_bank_1ghz.toml
-SPARE_DB_mce_bank = $(GRADE_BANK)/final.odb
-SPARE_DB_sculpin_mce = $(GRADE_TOP)/final.odb
-SPARE_CLUSTERS_sculpin_mce = 52
 HANDOFF = build/handoff-2.0
 SIM_BUILD = build/grade/sim
 SKID_SOURCE = $(GRADE_COPY)/src
 CHECK_BUILD = build/grade/checks
 export GRADE_SDC = $(GRADE_SDC_1000)
-else ifeq ($(GRADE),1.4)
-CHECK_BUILD = build/checks
-export GRADE_SDC = $(GRADE_SDC_900)
-else
-$(error GRADE names 2.0 or 1.4, not $(GRADE))
-endif
 
-# Both levels keep the pins of 1.1, which 1.2 to 1.4 keep by their own
-# frozen checks. The top's are also compared with 1.4's LEF, which takes
-# the 1.x layouts in full (make grade-lef-1.4).
+# Both levels keep the pins of 1.1
 define grade_pins
-$(GRADE_LAYOUT)/$(1)/lef_pins$(2).txt: scripts/lef_pins.py $(3) $(GRADE_LAYOUT)/$(1)/$(1).lef
-	python3 scripts/lef_pins.py --signal-order $(3) $(GRADE_LAYOUT)/$(1)/$(1).lef > $$@.part
+$(GRADE_LAYOUT)/$(1)/lef_pins.txt: scripts/lef_pins.py $(2) $(GRADE_LAYOUT)/$(1)/$(1).lef
+	python3 scripts/lef_pins.py --signal-order $(2) $(GRADE_LAYOUT)/$(1)/$(1).lef > $$@.part
 	@tail -1 $$@.part
 	@mv $$@.part $$@
 
 endef
-$(eval $(call grade_pins,mce_bank,,$(LAYOUT)/mce_bank/mce_bank.lef))
-$(eval $(call grade_pins,sculpin_mce,,$(LAYOUT)/sculpin_mce/sculpin_mce.lef))
-$(eval $(call grade_pins,sculpin_mce,_1.4,$(METAL_TOP)/sculpin_mce.lef))
+$(eval $(call grade_pins,mce_bank,$(LAYOUT)/mce_bank/mce_bank.lef))
+$(eval $(call grade_pins,sculpin_mce,$(LAYOUT)/sculpin_mce/sculpin_mce.lef))
 
-.PHONY: grade-lef-1.4
 grade: $(GRADE_BANK)/lef_pins.txt $(GRADE_TOP)/lef_pins.txt
-grade-lef-1.4: $(GRADE_TOP)/lef_pins_1.4.txt
+
+# A partition LEF with one pin's shape moved, which the pin comparison
+# must reject
+LEF_PIN_CASE = $(GRADE_BANK)/cases/lef_pin_moved
+
+$(LEF_PIN_CASE).log: tests/cases/lef_pin_moved.sed scripts/lef_pins.py $(GRADE_BANK)/lef_pins.txt
+	@echo "layout: LEF pin comparison on the bad input lef_pin_moved, which it must reject"
+	@mkdir -p $(LEF_PIN_CASE)
+	@sed -f $< $(GRADE_BANK)/mce_bank.lef > $(LEF_PIN_CASE)/mce_bank.lef
+	@if cmp -s $(GRADE_BANK)/mce_bank.lef $(LEF_PIN_CASE)/mce_bank.lef; then \
+	  echo "layout: $< changed nothing"; exit 1; fi
+	@if python3 scripts/lef_pins.py --signal-order $(LAYOUT)/mce_bank/mce_bank.lef $(LEF_PIN_CASE)/mce_bank.lef \
+	    > $@.part 2>&1; then \
+	  cat $@.part; echo "layout: the LEF pin comparison passed the bad input lef_pin_moved"; exit 1; fi
+	@grep -q '^lef: FAIL ' $@.part || { cat $@.part; echo "layout: the LEF pin comparison stopped without a verdict"; exit 1; }
+	@grep '^lef: ' $@.part
+	@mv $@.part $@
+
+# Spare reach of both 2.0 levels, partition first
+SPARE_DB_mce_bank = $(GRADE_BANK)/final.odb
+SPARE_DB_sculpin_mce = $(GRADE_TOP)/final.odb
+SPARE_CLUSTERS_mce_bank = 16
+SPARE_CLUSTERS_sculpin_mce = 52
+SPARE_CHECK_SOURCES = scripts/spare_reach.tcl scripts/check_common.tcl flow/scan_common.tcl
+
+$(CHECK_BUILD)/mce_bank/spare_reach.txt: $(SPARE_CHECK_SOURCES) $(SPARE_DB_mce_bank)
+	@echo "check: spare_reach on $(SPARE_DB_mce_bank)"
+	@mkdir -p $(@D)
+	LEVEL=mce_bank CHECK_DB=$(SPARE_DB_mce_bank) SUMMARY=$@.part SPARE_CLUSTERS=$(SPARE_CLUSTERS_mce_bank) \
+	  $(PNR) -exit scripts/spare_reach.tcl 2>&1 | tee $(CHECK_BUILD)/mce_bank/spare_reach.log
+	@mv $@.part $@
+
+# The top's summary lists its used spares and the cells beyond the reach
+# of a free spare. It is kept only when the check passes, because the
+# hand-off copies it.
+$(CHECK_BUILD)/spare_reach.log $(CHECK_BUILD)/sculpin_mce/spare_reach.txt &: $(CHECK_BUILD)/mce_bank/spare_reach.txt \
+  $(SPARE_CHECK_SOURCES) $(SPARE_DB_sculpin_mce)
+	@echo "check: spare_reach on $(SPARE_DB_sculpin_mce)"
+	LEVEL=sculpin_mce CHECK_DB=$(SPARE_DB_sculpin_mce) SUMMARY=$(CHECK_BUILD)/sculpin_mce/spare_reach.txt.part \
+	  SPARE_CLUSTERS=$(SPARE_CLUSTERS_sculpin_mce) $(PNR) -exit scripts/spare_reach.tcl 2>&1 | tee $(CHECK_BUILD)/spare_reach.log.part
+	@cat $(CHECK_BUILD)/mce_bank/spare_reach.log $(CHECK_BUILD)/spare_reach.log.part | grep '^FIGURE' > $(CHECK_BUILD)/spare_reach.figures
+	@mv $(CHECK_BUILD)/sculpin_mce/spare_reach.txt.part $(CHECK_BUILD)/sculpin_mce/spare_reach.txt
+	@mv $(CHECK_BUILD)/spare_reach.log.part $(CHECK_BUILD)/spare_reach.log
+
+# Partition with one spare cluster deleted
+$(CHECK_BUILD)/cases/spare_cluster_removed.odb: tests/cases/spare_cluster_removed.tcl $(SPARE_DB_mce_bank)
+	@echo "check: bad input spare_cluster_removed"
+	@mkdir -p $(@D)
+	@CASE_INPUT=$(SPARE_DB_mce_bank) CASE_OUTPUT=$@ $(PNR) -exit $< > $(@D)/spare_cluster_removed.log 2>&1 \
+	  || { cat $(@D)/spare_cluster_removed.log; exit 1; }
+	@grep '^case:' $(@D)/spare_cluster_removed.log
+
+# The reach check must reject it for a reach breach, not only for the counts
+$(CHECK_BUILD)/cases/spare_reach.log: $(CHECK_BUILD)/cases/spare_cluster_removed.odb $(SPARE_CHECK_SOURCES)
+	@echo "check: spare_reach on the bad input spare_cluster_removed, which it must reject"
+	@mkdir -p $(@D)/spare_reach
+	@if LEVEL=mce_bank CHECK_DB=$< SUMMARY=$(@D)/spare_reach/mce_bank.txt SPARE_CLUSTERS=$(SPARE_CLUSTERS_mce_bank) \
+	    $(PNR) -exit scripts/spare_reach.tcl > $@.part 2>&1; then \
+	  cat $@.part; echo "check: spare_reach passed the bad input spare_cluster_removed"; exit 1; \
+	fi
+	@grep -qE '^check (flop )?reach [^ ]+ +FAIL ' $@.part \
+	  || { cat $@.part; echo "check: spare_reach stopped on spare_cluster_removed without a reach breach"; exit 1; }
+	@grep -E '^(FIGURE|check )' $@.part
+	@mv $@.part $@
+
+# Partition with a used spare whose B input is cut off the tie and left
+# floating
+$(CHECK_BUILD)/cases/spare_input_floating.odb: tests/cases/spare_input_floating.tcl $(SPARE_DB_mce_bank)
+	@echo "check: bad input spare_input_floating"
+	@mkdir -p $(@D)
+	@CASE_INPUT=$(SPARE_DB_mce_bank) CASE_OUTPUT=$@ $(PNR) -exit $< > $(@D)/spare_input_floating.log 2>&1 \
+	  || { cat $(@D)/spare_input_floating.log; exit 1; }
+	@grep '^case:' $(@D)/spare_input_floating.log
+
+# The reach check must reject it for that pin alone, having taken the
+# spare as used
+$(CHECK_BUILD)/cases/spare_used.log: $(CHECK_BUILD)/cases/spare_input_floating.odb $(SPARE_CHECK_SOURCES)
+	@echo "check: spare_reach on the bad input spare_input_floating, which it must reject"
+	@mkdir -p $(@D)/spare_reach
+	@if LEVEL=mce_bank CHECK_DB=$< SUMMARY=$(@D)/spare_reach/spare_input_floating.txt \
+	    SPARE_CLUSTERS=$(SPARE_CLUSTERS_mce_bank) $(PNR) -exit scripts/spare_reach.tcl > $@.part 2>&1; then \
+	  cat $@.part; echo "check: spare_reach passed the bad input spare_input_floating"; exit 1; \
+	fi
+	@grep -qE '^check used spares +FAIL +1 used, 1 pin faults \(spare_c05_xor2_1/B on no net\)' $@.part \
+	  && grep -q '^FIGURE spare_xor2_used_mce_bank 1$$' $@.part \
+	  && [ "$$(grep -cE '^check .* FAIL ' $@.part)" = 1 ] \
+	  || { cat $@.part; echo "check: spare_reach stopped on spare_input_floating for another reason"; exit 1; }
+	@grep -E '^(FIGURE spare_(used|xor2_used)|check )' $@.part
+	@mv $@.part $@
+
+.PHONY: spare-checks spare-cases
+spare-checks: $(CHECK_BUILD)/spare_reach.log
+spare-cases: $(LEF_PIN_CASE).log $(CHECK_BUILD)/cases/spare_reach.log $(CHECK_BUILD)/cases/spare_used.log
+checks: spare-checks
 
 # Release 2.0 signs off both grade levels against the routed 1.1 levels
 GRADE_SIGNOFF = grade $(LAYOUT)/mce_bank/final.def $(LAYOUT)/sculpin_mce/final.def \

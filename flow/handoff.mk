@@ -23,16 +23,12 @@ endef
 
 $(foreach level,mce_bank sculpin_mce,$(eval $(call handoff_views,$(level))))
 
-# The spare clusters of each level, where it has them
-ifdef SPARE_LAYOUT
+# The spare clusters of each level
 $(foreach level,mce_bank sculpin_mce,$(eval $(call handoff_copy,$(level),spares.txt,$(ROUTED_$(level))/spares.txt)))
-endif
 
 # The top's used spares and the reach left of the free ones, from the
-# reach check of the grade under hand-off, whose folder flow/grade.mk sets.
-ifdef METAL_TOP
+# reach check in flow/grade.mk
 $(eval $(call handoff_copy,sculpin_mce,spare_reach.txt,$(CHECK_BUILD)/sculpin_mce/spare_reach.txt))
-endif
 
 # Hand-off reports and checks. Each tool session runs on at most four
 # threads, beside the other jobs on the machine.

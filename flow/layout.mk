@@ -84,6 +84,18 @@ $(addprefix $(LAYOUT)/$(1)/,$(4)) &: $(LAYOUT)/$(1)/$(2).sums
 	$$(call layout_run,$(1),$(2),$(or $(5),$(LAYOUT_SDC_$(1))))
 endef
 
+# The same for a level in a folder of its own: level, folder, stage,
+# inputs, outputs, constraints
+define folder_stage
+$(2)/$(3).sums: FORCE $(4)
+	@mkdir -p $$(@D)
+	@sha1sum $(4) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(addprefix $(2)/,$(5)) &: $(2)/$(3).sums
+	$$(call layout_run,$(1),$(3),$(or $(strip $(6)),$(LAYOUT_SDC_$(1))),,$(2))
+endef
+
 # Abstract and timing views of a routed level, and its GDS: level, folder,
 # and for a top the partition's GDS and the LEFs of the merge where they
 # are not the 1.1 partition's. The views come one corner a session, from
@@ -219,14 +231,9 @@ layout-check: $(LAYOUT)/mce_bank/check.log $(LAYOUT)/sculpin_mce/check.log
 floorplan-cases: $(FLOORPLAN_CASE_LOGS)
 
 LAYOUT_ALL = layout
-LAYOUT_SIGNOFF = $(foreach level,mce_bank sculpin_mce,$(LAYOUT)/$(level)/final.def $(LAYOUT)/$(level)/final.gds) \
-  $(VIEWS_mce_bank) $(foreach level,mce_bank sculpin_mce,build/synth/$(level)/netlist.v) flat-timing handoff
 CI_LAYOUT = $(LAYOUT)/mce_bank/6_place.odb
 CI_CHECKS = $(LAYOUT)/mce_bank/check.log $(LAYOUT)/sculpin_mce/check.log $(FLOORPLAN_CASE_LOGS)
 EARLY_INPUT_mce_bank = $(LAYOUT)/mce_bank/6_place.def
 EQUIV_NETLIST_mce_bank = $(LAYOUT)/mce_bank/6_place.v
 
-include flow/functional_eco.mk
-include flow/spares.mk
-include flow/metal_eco.mk
 include flow/grade.mk
