@@ -50,16 +50,6 @@ build/synth/sculpin_mce/netlist.v: tools/synth.tcl constraints/sculpin_mce_func.
 	  2>&1 | tee $(@D)/synth.log
 	@test -s $@
 
-# Synthesis of the patched copy of the top, for the functional ECO
-build/synth/sculpin_mce_eco1/netlist.v: tools/synth.tcl constraints/sculpin_mce_func.sdc $(ECO_COPY)/src/applied \
-  $(BANK_SYNTH_VIEW)
-	@echo "synth: sculpin_mce, patched copy"
-	@rm -rf $(@D) && mkdir -p $(@D)
-	GRADE_SDC=$(GRADE_SDC_900) $(GATESYN) tools/synth.tcl sculpin_mce $(@D) constraints/sculpin_mce_func.sdc \
-	  "fakeram7_64x28 fakeram_256x64" "mce_bank" "$(BANK_SYNTH_VIEW)" $(SYNTH_THREADS) \
-	  $(addprefix $(ECO_COPY)/src/,$(TOP_RTL) $(BANK_RTL)) 2>&1 | tee $(@D)/synth.log
-	@test -s $@
-
 # Equivalence of the partition's netlist with its RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # real build folder with every input copied one folder below. scan_out comes off both sides
@@ -89,16 +79,6 @@ build/equiv/%/passed: $$(EQUIV_NETLIST_$$*) $$(EQUIV_RTL_$$*) build/synth/%/netl
 	  tools/equiv.yaml > $(@D)/job.yaml
 	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.out
 	@touch $@
-
-# Synthesis of the release 1.4 copy of the top, the reference of the metal-only ECO
-build/synth/sculpin_mce_eco3/netlist.v: tools/synth.tcl constraints/sculpin_mce_func.sdc $(ID_COPY)/src/applied \
-  $(BANK_SYNTH_VIEW)
-	@echo "synth: sculpin_mce, release 1.4 copy"
-	@rm -rf $(@D) && mkdir -p $(@D)
-	GRADE_SDC=$(GRADE_SDC_900) $(GATESYN) tools/synth.tcl sculpin_mce $(@D) constraints/sculpin_mce_func.sdc \
-	  "fakeram7_64x28 fakeram_256x64" "mce_bank" "$(BANK_SYNTH_VIEW)" $(SYNTH_THREADS) \
-	  $(addprefix $(ID_COPY)/src/,$(TOP_RTL) $(BANK_RTL)) 2>&1 | tee $(@D)/synth.log
-	@test -s $@
 
 # Synthesis of the 1.0 GHz grade at its own period, with SLVT cells available
 build/synth/mce_bank_grade/netlist.v: tools/synth.tcl constraints/mce_bank_func.sdc $(GRADE_SDC_1000) $(GRADE_COPY)/src/applied
