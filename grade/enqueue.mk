@@ -25,7 +25,7 @@ ENQUEUE_RULE = unstriped: .* lane cells a cycle carried, fewer than the .* offer
 ENQUEUE_FIGURES = ^FIGURE (lane_cells_per_cycle_unstriped|enq_hold_pct_unstriped|lane_hold_pct_unstriped|enqueue_peak_entries)
 
 # Copy the RTL and bench with every grade patch except the enqueue mark
-$(ENQUEUE_BUILD)/src/applied: $(ENQUEUE_PATCHES) $(ECO_SOURCES)
+$(ENQUEUE_BUILD)/src/applied: $(ENQUEUE_PATCHES) $(GRADE_SOURCES)
 	@test "$(words $(ENQUEUE_PATCHES))" -eq "$$(( $(words $(GRADE_PATCHES)) - 1 ))" \
 	  || { echo "enqueue: GRADE_PATCHES does not hold grade/enqueue.patch exactly once"; exit 1; }
 	@echo "enqueue: patching a copy of rtl/ and tb/ without grade/enqueue.patch"

@@ -30,7 +30,7 @@ $(REPAIR_PASSES): $(REPAIR_BUILD)/grade/%/sim.log: $(GRADE_COPY)/design.json
 	@mv $@.part $@
 
 # Copy the RTL and bench, then apply every grade patch but the repair's own
-$(REPAIR_COPIES): $(REPAIR_BUILD)/without_%/src/applied: $(GRADE_PATCHES) $(ECO_SOURCES)
+$(REPAIR_COPIES): $(REPAIR_BUILD)/without_%/src/applied: $(GRADE_PATCHES) $(GRADE_SOURCES)
 	@test -n "$(filter grade/$*.patch,$(GRADE_PATCHES))" || { echo "grade: grade/$*.patch is not a patch of the grade"; exit 1; }
 	@echo "grade: patching a copy of rtl/ and tb/ without grade/$*.patch"
 	@rm -rf $(@D) && mkdir -p $(@D)
