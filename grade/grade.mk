@@ -6,7 +6,8 @@ GRADE_SOURCES = $(shell find rtl tb -type f | sort)
 
 # The changes of 1.2 and 1.4, then those of the grade and its repairs, in the order applied
 GRADE_PATCHES = eco/rtl.patch eco/tb.patch eco/id/rtl.patch eco/id/tb.patch grade/rtl.patch grade/tb.patch \
-  grade/refill.patch grade/reset.patch grade/enqueue.patch grade/tb_repairs.patch grade/tb_unstriped.patch
+  grade/refill.patch grade/reset.patch grade/reset_bypass.patch grade/enqueue.patch grade/tb_repairs.patch \
+  grade/tb_unstriped.patch
 
 # The sign-off bench takes twelve runs at most, and the grade's list already has twelve, so the two
 # seeded random runs also carry the unstriped throughput window
@@ -45,8 +46,12 @@ GRADE_CASE_LOGS = $(foreach case,$(GRADE_CASES),$(GRADE_CASE_BUILD)/$(case)/sim.
 GRADE_CASE_RULE_copy_read_late = copy read on bank .* without a slot offer 4 cycles before
 GRADE_CASE_RULE_return_late = released in cycle .* without contention was not returned in cycle
 
-# Bench file list of a design file, the kit's flops first for the clock gates
-grade_bench_files = { echo $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+# Kit cells that the RTL instantiates: the clock gates and the reset bypass
+KIT_RTL_MODELS = $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,\
+  $(ASAP7)/verilog/stdcell/asap7sc7p5t_$(group).v)
+
+# Bench file list of a design file, the kit's cells first
+grade_bench_files = { printf '%s\n' $(KIT_RTL_MODELS); \
   python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
     print("\n".join(design["files"] + [macro["model"] for macro in design["macros"] if "model" in macro] \
       + design["bench"]["files"]))' $(1); }

@@ -163,7 +163,7 @@ SKID_BUILD = $(SIM_BUILD)/skid
 SKID_BENCH := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
 skid_file = $(patsubst ./%,%,$(addprefix $(SKID_SOURCE)/,$(1)))
 SKID_COPY = $(filter-out ./applied,$(SKID_SOURCE)/applied)
-SKID_SOURCES = $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+SKID_SOURCES = $(KIT_RTL_MODELS) \
   $(call skid_file,$(ALL_RTL) $(SIM_MODELS) $(SKID_BENCH)) sim/skid_monitor_tb.sv
 
 # One line a run: a name made from its plusargs, a tab, the plusargs
