@@ -13,10 +13,12 @@ NETLIST_$(GRADE_TOP) = $(GRADE_NETLIST_sculpin_mce)
 # into the routed level, as in 1.3, and the timing ECO follows them. The
 # partition's scan exits are SLVT, because the top times scan_out in every
 # mode, and the top's ECO takes out hold buffers that failing setup paths
-# carry without need.
+# carry without need. Every scan input of the top lies at its east edge, so a
+# top segment that also holds reg_clk flops enters through a clk flop.
 GRADE_SETTINGS = SPARE_IN=9_route SPARE_OUT=9_spares ECO_IN=9_spares
 SETTINGS_$(GRADE_BANK) = CORE_SIZE="73.44 73.44" PIN_SOURCE=$(LAYOUT)/mce_bank/final.def SCAN_EXIT_VT=SL $(GRADE_SETTINGS)
 SETTINGS_$(GRADE_TOP) = DIE_SIZE="329.4 131.76" PIN_SOURCE=$(LAYOUT)/sculpin_mce/final.def SPARE_GAPS=1 ECO_HOLD_RECLAIM=5 \
+  SCAN_ENTRY_CLK=1 \
   $(GRADE_SETTINGS)
 
 # The top reads the grade's partition

@@ -256,6 +256,24 @@ foreach segment_set $sets group_set $groups {
     lassign $in_place x y
     set domains [lsort -unique [lmap flop $group {dict get $domain_of [lindex $flop 0]}]]
     set domains [concat [lsearch -all -inline -not -exact $domains clk] [lsearch -all -inline -exact $domains clk]]
+
+    # Where the folder asks for it, enter a segment that also holds flops of
+    # another clock through the core clock flop nearest its input. The input
+    # is timed against clk, and a flop of another clock at the far end of the
+    # die would get one core period from the pin, while a clk flop gets its
+    # own clock's latency too.
+    if {[info exists ::env(SCAN_ENTRY_CLK)] && [llength $domains] > 1 && "clk" in $domains} {
+      set entries [lmap flop [domain_members $group clk] {
+        if {[synchronizer_stage $flop]} continue
+        set flop
+      }]
+      if {[llength $entries]} {
+        set entry [lindex [walk $entries $x $y] 0]
+        lappend order $entry
+        set group [lsearch -all -inline -not -exact $group $entry]
+        lassign $entry name x y
+      }
+    }
     foreach domain $domains {
       set members [lmap flop $group {
         if {[dict get $domain_of [lindex $flop 0]] ne $domain} continue
