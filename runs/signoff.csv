@@ -17,22 +17,25 @@ mce_bank,synth_cells,8631
 mce_bank,timed_endpoints,22408
 mce_bank,wire_length_um,53962.8
 mce_bank_1ghz,bench_cycles,8585
+mce_bank_1ghz,bench_enq_hold_pct_unstriped,0
 mce_bank_1ghz,bench_fill_latency_cycles,4
 mce_bank_1ghz,bench_lane_cells_per_cycle,4
+mce_bank_1ghz,bench_lane_cells_per_cycle_unstriped,4
+mce_bank_1ghz,bench_lane_hold_pct_unstriped,0
 mce_bank_1ghz,bench_release_latency_cycles,7
 mce_bank_1ghz,bench_slot_fill_pct,100
-mce_bank_1ghz,cell_area_um2,1667.65
+mce_bank_1ghz,cell_area_um2,1665.78
 mce_bank_1ghz,core_area_um2,5393.43
 mce_bank_1ghz,die_area_um2,5715.36
 mce_bank_1ghz,excepted_endpoints,24
 mce_bank_1ghz,exceptions,11
-mce_bank_1ghz,hold_slack_ns,0.010732
+mce_bank_1ghz,hold_slack_ns,0.00985
 mce_bank_1ghz,period_ns,1
-mce_bank_1ghz,power_mw,37.2118
-mce_bank_1ghz,setup_slack_ns,0.023195
-mce_bank_1ghz,synth_cells,8563
+mce_bank_1ghz,power_mw,37.2043
+mce_bank_1ghz,setup_slack_ns,0.034853
+mce_bank_1ghz,synth_cells,8628
 mce_bank_1ghz,timed_endpoints,22408
-mce_bank_1ghz,wire_length_um,54833
+mce_bank_1ghz,wire_length_um,54996.6
 mce_bank_eco2,bench_cycles,7997
 mce_bank_eco2,bench_fill_latency_cycles,4
 mce_bank_eco2,bench_lane_cells_per_cycle,4
@@ -69,23 +72,26 @@ sculpin_mce,synth_cells,26986
 sculpin_mce,timed_endpoints,37088
 sculpin_mce,wire_length_um,294118
 sculpin_mce_1ghz,bench_cycles,8585
+sculpin_mce_1ghz,bench_enq_hold_pct_unstriped,0
 sculpin_mce_1ghz,bench_fill_latency_cycles,4
 sculpin_mce_1ghz,bench_lane_cells_per_cycle,4
+sculpin_mce_1ghz,bench_lane_cells_per_cycle_unstriped,4
+sculpin_mce_1ghz,bench_lane_hold_pct_unstriped,0
 sculpin_mce_1ghz,bench_release_latency_cycles,7
 sculpin_mce_1ghz,bench_slot_fill_pct,100
-sculpin_mce_1ghz,cell_area_um2,4648.06
+sculpin_mce_1ghz,cell_area_um2,4657.73
 sculpin_mce_1ghz,core_area_um2,16964.1
 sculpin_mce_1ghz,die_area_um2,43401.7
-sculpin_mce_1ghz,excepted_endpoints,11058
+sculpin_mce_1ghz,excepted_endpoints,11074
 sculpin_mce_1ghz,exceptions,51
-sculpin_mce_1ghz,hold_slack_ns,0.009695
+sculpin_mce_1ghz,hold_slack_ns,0.007003
 sculpin_mce_1ghz,max_delays_ns,35
 sculpin_mce_1ghz,period_ns,1
-sculpin_mce_1ghz,power_mw,179.27
-sculpin_mce_1ghz,setup_slack_ns,0.033434
-sculpin_mce_1ghz,synth_cells,26732
-sculpin_mce_1ghz,timed_endpoints,37420
-sculpin_mce_1ghz,wire_length_um,302828
+sculpin_mce_1ghz,power_mw,179.322
+sculpin_mce_1ghz,setup_slack_ns,0.038084
+sculpin_mce_1ghz,synth_cells,26660
+sculpin_mce_1ghz,timed_endpoints,37460
+sculpin_mce_1ghz,wire_length_um,300214
 sculpin_mce_eco1,bench_cycles,8062
 sculpin_mce_eco1,bench_fill_latency_cycles,4
 sculpin_mce_eco1,bench_lane_cells_per_cycle,4
