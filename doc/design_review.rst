@@ -445,8 +445,8 @@ and you will find the test or run that covers each fault in the last column.
        ``build/handoff-2.0``). The 1.4 hand-off SDC, LEF and Liberty
        written again after the change and compared byte for byte with
        the list in ``runs/handoff-1.4.sha1`` by ``make handoff-1.4`` and
-       ``make signoff-1.4`` (``runs/speed-grade.rst``, 1.x rebuilt byte
-       for byte).
+       ``make signoff-1.4``, which run at commit ``36be9a6``
+       (``runs/speed-grade.rst``, 1.x rebuilt byte for byte).
 
    * - R32
      - medium

@@ -22,17 +22,18 @@ the top's LEF is equal to 1.3's in its pins. Release 1.2 split the drop
 count: ``DROPS_ROOM`` (0x0006) counts only drops for want of room, and
 ``DROPS_CREDIT`` (0x0008) is new (:doc:`interface`, Register port).
 
-Release 2.0 is the same block with a 1.0 GHz core clock, laid out afresh on
-the outline and pins of 1.4. What differs for you is described under The
-1.0 GHz grade.
+Release 2.0.1 is the same block with a 1.0 GHz core clock, laid out afresh
+on the outline and pins of 1.4, and replaces release 2.0. What differs for
+you is described under The 1.0 GHz grade.
 
 Views
 -----
 
-``make handoff-1.4`` copies the views of both levels from the routed layouts
-into ``build/handoff/sculpin_mce/`` and ``build/handoff/mce_bank/``, and
-writes the results of its checks on them to ``build/handoff/checks.txt``.
-``make handoff`` does the same for release 2.0 in ``build/handoff-2.0/``.
+``make handoff`` copies the views of both levels of release 2.0.1 from the
+routed layouts into ``build/handoff-2.0/sculpin_mce/`` and
+``build/handoff-2.0/mce_bank/``, and writes the results of its checks on
+them to ``build/handoff-2.0/checks.txt``. ``make handoff-1.4`` at commit
+``36be9a6`` does the same for release 1.4 in ``build/handoff/``.
 A hierarchical chip needs only the ``sculpin_mce`` folder. The partition's views are there
 for flat timing and for looking inside the block.
 
@@ -743,19 +744,19 @@ there with a gate built from other spares, such as an XOR from NAND2s.
 The 1.0 GHz grade
 -----------------
 
-Release 2.0 runs ``clk`` at 1000 ps in func, capture and mbist. Its
+Release 2.0.1 runs ``clk`` at 1000 ps in func, capture and mbist. Its
 function, register map, ``ID`` and port cycles are those of 1.4. A copy read
 still answers its slot offer in t+4, and a return without contention still
-leaves in t+7, so a buffer manager built for 1.4 works with 2.0 as it is.
-Both levels were synthesized and laid out again, so 2.0 is a die of its
-own. The 900 MHz block stays available as release 1.4.
+leaves in t+7, so a buffer manager built for 1.4 works with 2.0.1 as it is.
+Both levels were synthesized and laid out again, so 2.0.1 is a die of its
+own, also against 2.0, which it replaces. The 900 MHz block stays available as release 1.4.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - item
-     - 2.0
+     - 2.0.1
      - 1.4
    * - ``clk`` in func, capture and mbist
      - 1000 ps
@@ -780,12 +781,12 @@ own. The 900 MHz block stays available as release 1.4.
      - the same
    * - views
      - ``build/handoff-2.0/`` (``make handoff``)
-     - ``build/handoff/`` (``make handoff-1.4``)
+     - ``build/handoff/`` (``make handoff-1.4`` at commit ``36be9a6``)
 
-The LEF of 2.0 has the outline and the pins of 1.4, supply pins included.
+The LEF of 2.0.1 has the outline and the pins of 1.4, supply pins included.
 Every signal pin was placed where the routed 1.1 layout has it, with the
 same size and layer, and the LEF pin comparisons of the grade check both
-levels against 1.1 and the top against 1.4. You can therefore put 2.0 in
+levels against 1.1, whose pins 1.4 keeps. You can therefore put 2.0.1 in
 the place of 1.4 without a change to the chip's floorplan or to the routes
 to its pins. The 48 nm placement grid under Pins applies as before.
 
@@ -794,7 +795,7 @@ as for the top, because neither level is the 1.4 layout. The files and
 checks are those listed under Views. The Liberty views are written with the
 func constraints at 1000 ps. The SDC files give the period and the
 partition's boundary as plain numbers, and their port budgets name
-registers of the 2.0 layout, so never read them with 1.4's netlist or
+registers of the 2.0.1 layout, so never read them with 1.4's netlist or
 Liberty views, nor 1.4's with these.
 
 The port budgets keep their figures in picoseconds, so the chip's side of
@@ -803,9 +804,10 @@ each port keeps the time that it had with 1.4 while its own cycle is
 the next rising edge of ``clk``. Reset pins and clock crossings are bounded
 by one core period, 1000 ps.
 
-The tester tells 2.0 from 1.4 by the IDCODE's version field (2). The scan
+The tester tells 2.0.1 from 1.4 by the IDCODE's version field (2), but
+not from 2.0, which has the same IDCODE. The scan
 chains follow the rules under Scan, but the flops in them are those of the
-new netlist, so 2.0 has its own chain map (``scan_chains.txt`` in
+new netlist, so 2.0.1 has its own chain map (``scan_chains.txt`` in
 ``build/handoff-2.0/sculpin_mce/``) and needs a test program of its own.
 Capture runs at speed with ``clk`` at 1000 ps. MBIST takes the same steps
 and the same 2,587 edges of ``clk``, which last 2.59 us at 1 GHz.
@@ -813,11 +815,11 @@ and the same 2,587 edges of ``clk``, which last 2.59 us at 1 GHz.
 Both levels hold the spare clusters of 1.3 on the same grids, and the top
 one cluster more (c51), beside the descriptor memories, where the grid left
 cells beyond the 20 um reach. None of them is used (``spares.txt`` of each
-level). The IR drop of 2.0 is
+level). The IR drop of 2.0.1 is
 checked at the workload with ``clk`` at 1 GHz against the same split of
-2.0% for the top and 0.4% for the partition. The figures of the 2.0
-layouts, from its slacks to its drops, power and chain lengths, are
-recorded in ``runs/release-2.0.rst``.
+2.0% for the top and 0.4% for the partition. The figures of the 2.0.1
+layouts, from their slacks to their drops, power and chain lengths, are
+in :doc:`release-2.0.1` and ``runs/repairs-2.0.rst``.
 
 Estimates
 ---------

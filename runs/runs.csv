@@ -80,3 +80,8 @@ grade-5,sculpin_mce_1ghz,sign-off,33.4,0,9.7,,0,4648.1,34563,sign-off with --rec
 release-2.0,mce_bank_1ghz,sign-off,23.2,0,10.7,,0,1667.6,10002,clean checkout of 7aa3356 with --release in one run; SIGNOFF PASS; DEF 2375c667
 release-2.0,sculpin_mce_1ghz,sign-off,33.4,0,9.7,,0,4648.1,34563,clean checkout of 7aa3356 with --release in one run; SIGNOFF PASS; DEF b4b1db09; 1.1 DEFs efb9f3c3 and 2618f2cb
 enqueue-mark,mce_bank,synthesis,0,,,,,2713.9,8633,layout estimate at 1000 ps; the grade's copy with the enqueue mark at seven; 8568 cells and 2710.0 um2 at two
+repairs-1,mce_bank_1ghz,sign-off,34.9,0,9.9,,0,1665.8,10029,refill; reset and enqueue repairs; DEF 6705ffe3; SIGNOFF PASS (29) with --record; IR drop 0.28% and 0.26%; power 37.2 mW
+repairs-1,sculpin_mce_1ghz,final,3.8,0,10.0,,0,4701.8,35312,refill; reset and enqueue repairs; DEF 1ce3c287; sign-off failed crossings: rst_n through an OA222 with the consensus term into 1614 pins
+repairs-2,sculpin_mce_1ghz,final,-8.0,-8.0,9.4,,0,4614.0,34284,reset bypass from kit cells; DEF 571d0072; scan_in[6] to the SI of a reg_clk flop 250 um away
+repairs-3,sculpin_mce_1ghz,final,-2.2,-2.2,7.9,,0,4657.2,34803,scan entry through a clk flop; DEF 2e36967b; the ECO's small slew buffers on the entry net of scan_in[7]
+repairs-4,sculpin_mce_1ghz,sign-off,38.1,0,7.0,,0,4657.7,34807,second ECO round on extracted wires (flow +30.5); DEF 2c7c8b47; SIGNOFF PASS (30) with --record; IR drop 1.96% and 1.67%; power 179.3 mW; flat 22.7 and 8.0
