@@ -9,10 +9,12 @@ pin shape and pin order of 1.1, and every port cycle of 1.4. ``ID`` stays
 a 2.0 die from a 2.0.1 die. Build only one of them. The scan chain map and
 test program are new, since the layout is.
 
-Both levels give SIGNOFF PASS (``mce_bank_1ghz`` with 29 checks passed,
-``sculpin_mce_1ghz`` with 30, its ``levels`` check included) in sign-off
-runs with ``--record`` on the working build, and every project script and
-bad-input case passes on the same build (``runs/repairs-2.0.rst``). One
+The release run built everything from a clean checkout of commit
+``503e9ce`` with an empty ``build/`` and gave SIGNOFF PASS with
+``--release`` for ``mce_bank_1ghz`` (30 checks passed) and
+``sculpin_mce_1ghz`` (31, ``levels`` and ``record`` included), with every
+project script and bad-input case passing in the same run
+(``runs/repairs-2.0.rst``, Release run). One
 target is missed on one seed of random traffic (see Known weaknesses), and
 ``signoff/pending`` lists it.
 
@@ -74,8 +76,9 @@ Figures
 -------
 
 The 2.0.1 figures come from the sign-off runs with ``--record`` and the
-project's scripts on the working build of commit ``d0acd65``; the 2.0
-figures from :doc:`release-2.0`.
+project's scripts on the working build of commit ``d0acd65``, and the
+release run gave the same slacks, power and drops; the 2.0 figures come from
+:doc:`release-2.0`.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +254,7 @@ Release history
    * - 2.0.1
      - refill restart, two-edge core reset, enqueue mark and flat timing
        verdict, laid out afresh
-     - ``d0acd65``
+     - ``503e9ce``
      - ``runs/repairs-2.0.rst``
 
 The notes of each release are in ``doc/`` beside this file. The flows of

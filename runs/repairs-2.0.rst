@@ -169,6 +169,27 @@ patch. The partition was signed off again on the same layout, then the top.
      - 3.450 and 3.473 (RTL)
      - 4
 
+Release run
+-----------
+
+A clean clone of commit ``503e9ce``, with an empty ``build/`` and the lock
+beside it, ran ``make signoff SIGNOFF_FLAGS=--release`` from 17:08 to 17:56.
+No step was done by hand. Its routed DEFs equal the working build's
+(``efb9f3c3``, ``2618f2cb``, ``6705ffe3``, ``2c7c8b47``).
+
+.. code-block:: text
+
+   flat: pass  mce_bank: 16 worst slacks, setup +22.73 ps, hold +10.27 ps
+   flat: pass  sculpin_mce: 16 worst slacks, setup +22.73 ps, hold +7.96 ps
+   handoff: every check passed
+   scan: PASS, 32 chains of 418 to 424 flops
+   reset: PASS, no control output unknown after reset acted, 1091 clk cycles checked
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mce_bank_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS sculpin_mce_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
 Not checked
 -----------
 

@@ -85,3 +85,5 @@ repairs-1,sculpin_mce_1ghz,final,3.8,0,10.0,,0,4701.8,35312,refill; reset and en
 repairs-2,sculpin_mce_1ghz,final,-8.0,-8.0,9.4,,0,4614.0,34284,reset bypass from kit cells; DEF 571d0072; scan_in[6] to the SI of a reg_clk flop 250 um away
 repairs-3,sculpin_mce_1ghz,final,-2.2,-2.2,7.9,,0,4657.2,34803,scan entry through a clk flop; DEF 2e36967b; the ECO's small slew buffers on the entry net of scan_in[7]
 repairs-4,sculpin_mce_1ghz,sign-off,38.1,0,7.0,,0,4657.7,34807,second ECO round on extracted wires (flow +30.5); DEF 2c7c8b47; SIGNOFF PASS (30) with --record; IR drop 1.96% and 1.67%; power 179.3 mW; flat 22.7 and 8.0
+release-2.0.1,mce_bank_1ghz,sign-off,34.9,0,9.9,,0,1665.8,10029,clean checkout of 503e9ce with --release in one run; SIGNOFF PASS (30); DEF 6705ffe3
+release-2.0.1,sculpin_mce_1ghz,sign-off,38.1,0,7.0,,0,4657.7,34807,clean checkout of 503e9ce with --release in one run; SIGNOFF PASS (31); DEF 2c7c8b47; 1.1 DEFs efb9f3c3 and 2618f2cb
